@@ -172,6 +172,9 @@ The decoder closes a segment when it accepts the next valid SHOT, SEGMENT_END
 or STRIPE_END, because only that packet tells whether the stripe ends with the
 segment. A segment whose SEGMENT_END is the last packet sent therefore stays
 open until another packet arrives. A stream normally ends with STRIPE_END.
+The records of a stripe are complete only once its STRIPE_END is accepted,
+because the flags of its last four columns wait for the columns that follow
+or for flush columns, and the reader sends flush columns only after a stripe.
 
 Dropped packets
 ~~~~~~~~~~~~~~~
