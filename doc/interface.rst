@@ -325,8 +325,8 @@ it stopped.
 Through bus
 -----------
 
-``defl_out`` in the cycle after rising edge ``n + 2`` equals ``defl_in`` at
-edge ``n``: two register stages, with no reset and no enable. In scan modes the
+The value on ``defl_in`` in cycle ``n`` appears on ``defl_out`` in cycle
+``n + 2``. The bus passes two register stages, with no reset and no enable. In scan modes the
 stages shift as part of the chains.
 
 Ordering rules
