@@ -1,0 +1,51 @@
+# dsv_tile sign-off configuration
+
+include = "signoff/dsv_tile.limits.toml"
+design = "designs/dsv_tile.json"
+
+[files]
+synth = "build/dsv_tile/synth.v"
+odb = "build/dsv_tile/final.odb"
+gds = "build/dsv_tile/final.gds"
+
+# one SDC for all modes, chosen by SIGNOFF_MODE
+[[mode]]
+name = "func"
+sdc = ["constraints/dsv_tile.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/dsv_tile.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dsv_tile.sdc"]
+
+# every port is registered at the tile's edge, with 70% of the period outside
+[[timing.port]]
+name = "*"
+input_pct = [0, 70]
+output_pct = [0, 70]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+# M6 and above stay free for the top
+[routing]
+top_supply_layer = "M5"
+
+# scan flops and chains are made on the floorplan and placed databases
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for SDFH after floorplan and stitches the chains after global placement"
+
+# SRAMs of the top, which the top's bench simulates around the tile
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
