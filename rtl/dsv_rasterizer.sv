@@ -42,6 +42,7 @@ module dsv_rasterizer
   localparam int DOSE_BITS = 8;
   localparam int ROW_DOSE_BITS = DOSE_BITS + 3;
   localparam int CONTRIBUTION_BITS = 12;
+  localparam int PREFIX_LEVELS = $clog2(CONTRIBUTION_BITS);
   localparam int WINDOW_WORD_BITS = WINDOW_ROWS * PIXEL_BITS;
   localparam int HALO_HALF_BITS = HALO_ROWS * PIXEL_BITS;
 
@@ -308,10 +309,12 @@ module dsv_rasterizer
       propagate_bits = old_pixel[CONTRIBUTION_BITS-1:0] ^ contribution[r];
       group_generate = generate_bits;
       group_propagate = propagate_bits;
-      for (int span = 1; span < CONTRIBUTION_BITS; span = span * 2) begin
-        for (int i = CONTRIBUTION_BITS - 1; i >= span; i--) begin
-          group_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[i-span]);
-          group_propagate[i] = group_propagate[i] & group_propagate[i-span];
+      for (int level = 0; level < PREFIX_LEVELS; level++) begin
+        for (int i = CONTRIBUTION_BITS - 1; i > 0; i--) begin
+          if (i >= (1 << level)) begin
+            group_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[i-(1<<level)]);
+            group_propagate[i] = group_propagate[i] & group_propagate[i-(1<<level)];
+          end
         end
       end
       carry = {group_generate[CONTRIBUTION_BITS-2:0], 1'b0};
