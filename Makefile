@@ -10,9 +10,12 @@ export TMPDIR ?= /tmp
 YOSYS ?= yosys
 OPENROAD ?= openroad
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
+export PYTHON_EXE ?= python3
+SIGNOFF ?= signoff
 TOOL_VERSIONS := $(shell $(YOSYS) -V 2>/dev/null; $(OPENROAD) -version 2>/dev/null)
 
-.PHONY: all tile tile-synth tile-floorplan tile-place tile-views check-floorplan cases FORCE
+.PHONY: all tile tile-synth tile-floorplan tile-place tile-clock tile-route tile-gds tile-views tile-signoff check-fourstate check-cells \
+  check-floorplan cases FORCE
 
 all: tile
 
@@ -46,7 +49,11 @@ tile: tile-views $(TILE)/summary.txt
 tile-synth: $(TILE)/synth.v
 tile-floorplan: $(TILE)/floorplan.odb
 tile-place: $(TILE)/place.odb
-tile-views: $(TILE)/views/dsv_tile_ss.lib $(TILE)/views/dsv_tile_ff.lib $(TILE)/views/dsv_tile.lef
+tile-clock: $(TILE)/clock.odb
+tile-route: $(TILE)/final.odb
+tile-gds: $(TILE)/final.gds
+tile-views: $(TILE)/views/dsv_tile_ss.lib $(TILE)/views/dsv_tile_ff.lib $(TILE)/views/dsv_tile.lef \
+  $(TILE)/views/dsv_tile.gds
 
 # Synthesis
 $(TILE)/synth.hash: FORCE designs/dsv_tile.json $(TILE_RTL) flow/dsv_tile/setup.tcl flow/common/synth.tcl flow/common/kit.tcl
@@ -72,23 +79,60 @@ $(TILE)/place.odb: $(TILE)/place.hash
 	$(call logged,$(TILE)/place.log,$(OPENROAD_RUN) flow/dsv_tile/place.tcl)
 	@tail -n +3 $(TILE)/place.rpt
 
-# Abstract and timing models from the placed tile, one corner a session
-$(TILE)/views.hash: FORCE $(TILE)/place.odb flow/common/views.tcl $(TILE_SETUP) $(COMMON_OPENROAD)
+# Clock tree, then setup and hold repair at both corners
+$(TILE)/clock.hash: FORCE $(TILE)/place.odb flow/dsv_tile/clock.tcl flow/common/timing.tcl $(TILE_SETUP) $(COMMON_OPENROAD)
 	$(call hash_inputs,$(filter-out FORCE,$^))
 
-$(TILE)/views/dsv_tile_ss.lib $(TILE)/views/dsv_tile.lef &: $(TILE)/views.hash
-	@mkdir -p $(@D)
-	$(call logged,$(TILE)/views_ss.log,env LEVEL=dsv_tile CORNER=SS STAGE=place $(OPENROAD_RUN) flow/common/views.tcl)
+$(TILE)/clock.odb: $(TILE)/clock.hash
+	$(call logged,$(TILE)/clock.log,$(OPENROAD_RUN) flow/dsv_tile/clock.tcl)
+	@tail -n +3 $(TILE)/clock.rpt
 
-$(TILE)/views/dsv_tile_ff.lib: $(TILE)/views.hash
+# Global routing, antennas, detailed routing and fill
+$(TILE)/route.hash: FORCE $(TILE)/clock.odb flow/dsv_tile/route.tcl flow/common/timing.tcl $(TILE_SETUP) $(COMMON_OPENROAD)
+	$(call hash_inputs,$(filter-out FORCE,$^))
+
+$(TILE)/final.odb $(TILE)/final.def &: $(TILE)/route.hash
+	$(call logged,$(TILE)/route.log,$(OPENROAD_RUN) flow/dsv_tile/route.tcl)
+	@tail -n +3 $(TILE)/route.rpt
+
+# GDS and picture from the final DEF
+$(TILE)/finish.hash: FORCE $(TILE)/final.def flow/dsv_tile/finish.tcl flow/dsv_tile/setup.tcl flow/common/kit.tcl \
+  flow/common/stream.py flow/common/picture.py
+	$(call hash_inputs,$(filter-out FORCE,$^))
+
+$(TILE)/final.gds $(TILE)/dsv_tile.png &: $(TILE)/finish.hash
+	$(call logged,$(TILE)/finish.log,tclsh flow/dsv_tile/finish.tcl)
+	@grep -h '^stream: wrote' $(TILE)/finish.log
+
+# Hand-off views from the routed tile, one corner a session
+$(TILE)/views.hash: FORCE $(TILE)/final.odb flow/common/views.tcl $(TILE_SETUP) $(COMMON_OPENROAD)
+	$(call hash_inputs,$(filter-out FORCE,$^))
+
+$(TILE)/views/dsv_tile_ss.lib $(TILE)/views/dsv_tile_ss.spef $(TILE)/views/dsv_tile.lef \
+  $(TILE)/views/dsv_tile.v $(TILE)/views/dsv_tile.sdc &: $(TILE)/views.hash
 	@mkdir -p $(@D)
-	$(call logged,$(TILE)/views_ff.log,env LEVEL=dsv_tile CORNER=FF STAGE=place $(OPENROAD_RUN) flow/common/views.tcl)
+	$(call logged,$(TILE)/views_ss.log,env LEVEL=dsv_tile CORNER=SS STAGE=final $(OPENROAD_RUN) flow/common/views.tcl)
+
+$(TILE)/views/dsv_tile_ff.lib $(TILE)/views/dsv_tile_ff.spef &: $(TILE)/views.hash
+	@mkdir -p $(@D)
+	$(call logged,$(TILE)/views_ff.log,env LEVEL=dsv_tile CORNER=FF STAGE=final $(OPENROAD_RUN) flow/common/views.tcl)
+
+$(TILE)/views/dsv_tile.gds: $(TILE)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
 
 # Stage figures in one file
-$(TILE)/summary.txt: $(TILE)/synth.v $(TILE)/floorplan.odb $(TILE)/place.odb $(TILE)/views/dsv_tile_ss.lib $(TILE)/views/dsv_tile_ff.lib
-	@for report in synth floorplan place views/dsv_tile_ss views/dsv_tile_ff; do cat $(TILE)/$$report.rpt; echo; done > $@
-	@sed -n '/^Startpoint/,/slack/p' $(TILE)/place_paths.rpt | head -n 80 >> $@
+$(TILE)/summary.txt: $(TILE)/synth.v $(TILE)/floorplan.odb $(TILE)/place.odb $(TILE)/clock.odb $(TILE)/final.odb \
+  $(TILE)/final.gds $(TILE)/views/dsv_tile_ss.lib $(TILE)/views/dsv_tile_ff.lib
+	@for report in synth floorplan place clock route views/dsv_tile_ss views/dsv_tile_ff; do cat $(TILE)/$$report.rpt; echo; done > $@
+	@grep -h '^stream:' $(TILE)/finish.log >> $@
+	@echo >> $@
+	@sed -n '/^Startpoint/,/slack/p' $(TILE)/route_paths.rpt | head -n 80 >> $@
 	@echo "wrote $@"
+
+# Full sign-off of the routed tile
+tile-signoff: tile
+	$(SIGNOFF) run signoff/dsv_tile.toml -j $(THREADS) --out build/signoff/dsv_tile
 
 # Floorplan and scan targets on the placed tile
 check-floorplan: $(TILE)/place.odb
@@ -96,7 +140,15 @@ check-floorplan: $(TILE)/place.odb
 
 # Test cases from the reference model
 cases:
-	python3 model/gen_cases.py
+	OPENBLAS_NUM_THREADS=1 python3 model/gen_cases.py
+
+# Four-state simulation: no control output unknown after reset
+check-fourstate:
+	scripts/fourstate.sh
+
+# Placed cells by level and threshold voltage, SLVT share
+check-cells: $(TILE)/place.odb
+	env CELL_DATABASES="$(TILE)/place.odb $(wildcard build/dsv_top/place.odb)" $(OPENROAD_RUN) scripts/cell_report.tcl
 
 FORCE:
 
