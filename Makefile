@@ -130,9 +130,12 @@ $(TILE)/summary.txt: $(TILE)/synth.v $(TILE)/floorplan.odb $(TILE)/place.odb $(T
 	@sed -n '/^Startpoint/,/slack/p' $(TILE)/route_paths.rpt | head -n 80 >> $@
 	@echo "wrote $@"
 
-# Full sign-off of the routed tile
+# Full sign-off of the routed tile, its verdict added to the stage figures
 tile-signoff: tile
-	$(SIGNOFF) run signoff/dsv_tile.toml -j $(THREADS) --out build/signoff/dsv_tile
+	$(SIGNOFF) run signoff/dsv_tile.toml -j $(THREADS) --out build/signoff/dsv_tile | tee $(TILE)/signoff.log
+	@{ sed '/^sign-off$$/,$$d' $(TILE)/summary.txt; echo sign-off; \
+	  grep -E '^(PASS|FAIL|N/A|ERROR|OPEN) |^figures|^SIGNOFF' $(TILE)/signoff.log; } > $(TILE)/summary.new
+	@mv $(TILE)/summary.new $(TILE)/summary.txt
 
 # Floorplan and scan targets on the placed tile
 check-floorplan: $(TILE)/place.odb

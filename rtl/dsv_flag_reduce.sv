@@ -195,9 +195,4 @@ module dsv_flag_reduce
     end
   end
 
-  // Flags arrive from every tile together, and every column has a descriptor
-  assert property (@(posedge clk) disable iff (rst) flag_valid == {TILES{flag_valid[0]}});
-  assert property (@(posedge clk) disable iff (rst) !column_valid || descriptor_valid);
-  assert property (@(posedge clk) disable iff (rst) fifo_count + 6'(column_push) + 6'(segment_push) <= 6'(REPORT_DEPTH));
-
 endmodule

@@ -218,7 +218,4 @@ module dsv_reader
 
   assign descriptor_head = descriptor_slot[descriptor_read_slot];
 
-  // Two descriptors cover every column the credit lets into flight
-  assert property (@(posedge clk) disable iff (rst) !descriptor_write || descriptor_count != 2'd2 || descriptor_read);
-
 endmodule

@@ -123,7 +123,7 @@ proc scan_stitch {inputs outputs strips report} {
     $port disconnect
     $port connect $net
     if {$old ne "NULL"} {
-      scan_remove_ties $old
+      scan_remove_unloaded $old
     }
 
     set length [llength $order]
@@ -139,25 +139,35 @@ proc scan_stitch {inputs outputs strips report} {
   return $summary
 }
 
-# Remove tie cells left without loads on a net, and the net once it is empty
-proc scan_remove_ties {net} {
+# Remove what drove a net that has lost its loads, back through buffers to the tie
+# Synthesis drives a tied output through a buffer, so the tie alone is not enough.
+proc scan_remove_unloaded {net} {
   if {[llength [$net getBTerms]]} {
     return
   }
-  set loads 0
-  set ties {}
+  set driver ""
   foreach iterm [$net getITerms] {
-    if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-      lappend ties [$iterm getInst]
-    } else {
-      incr loads
+    if {[$iterm isInputSignal]} {
+      return
+    }
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
     }
   }
-  if {$loads} {
-    return
-  }
-  foreach tie $ties {
-    odb::dbInst_destroy $tie
+  set inputs {}
+  if {$driver ne ""} {
+    if {![string match {TIE*} [[$driver getMaster] getName]] && ![string match {BUF*} [[$driver getMaster] getName]]} {
+      return
+    }
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
   }
   odb::dbNet_destroy $net
+  foreach input $inputs {
+    scan_remove_unloaded $input
+  }
 }

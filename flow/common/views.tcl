@@ -16,27 +16,48 @@ file mkdir $views_dir
 set ::timing_model 1
 set ::clock_tree_built [expr {$stage ni {floorplan place}}]
 flow_open $stage $corner
-estimate_parasitics -placement
+
+# Take wire parasitics from extraction once routed, else from placement
+if {$stage eq "final"} {
+  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+  write_spef $views_dir/${design}_$name.spef
+  read_spef $views_dir/${design}_$name.spef
+  puts "views: wrote $views_dir/${design}_$name.spef"
+  set note "clock propagated, parasitics extracted from the routed wires"
+} elseif {$::clock_tree_built} {
+  estimate_parasitics -placement
+  set note "clock propagated, wire parasitics from placement"
+} else {
+  estimate_parasitics -placement
+  set note "estimates from placement: ideal clock, wire parasitics from placement"
+}
 
 # Write the timing model
 write_timing_model -library_name ${design}_$name -cell_name $design $views_dir/${design}_$name.lib
 puts "views: wrote $views_dir/${design}_$name.lib"
-
-# Write the abstract once, with the slow corner
-if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
-  puts "views: wrote $views_dir/$design.lef"
-}
-
-# Note what the views rest on
-if {$::clock_tree_built} {
-  set note "clock propagated, wire parasitics from placement"
-} else {
-  set note "estimates from placement: ideal clock, wire parasitics from placement"
-}
-write_report $views_dir/${design}_$name.rpt [join [list \
+set lines [list \
   "design        $design" \
   "corner        $corner [dict get $kit_corners $corner]" \
   "source        $build_dir/$stage.odb" \
   "basis         $note" \
-  [format "wall time     %.0f s" [flow_elapsed]]] \n]
+  [format "setup WNS     %.1f ps, inputs without a driving cell" [sta::worst_slack -max]] \
+  [format "hold WNS      %.1f ps, inputs without a driving cell" [sta::worst_slack -min]]]
+
+# Write the abstract, netlist and constraints once, with the slow corner
+# The constraints are read again with their driving cells for the hand-off SDC.
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+  puts "views: wrote $views_dir/$design.lef"
+  if {$stage eq "final"} {
+    write_verilog $views_dir/$design.v
+    puts "views: wrote $views_dir/$design.v"
+    set ::timing_model 0
+    read_sdc $sdc_file
+    write_sdc -no_timestamp $views_dir/$design.sdc
+    puts "views: wrote $views_dir/$design.sdc"
+  }
+}
+
+# Note what the views rest on
+lappend lines [format "wall time     %.0f s" [flow_elapsed]]
+write_report $views_dir/${design}_$name.rpt [join $lines \n]

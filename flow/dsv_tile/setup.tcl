@@ -44,3 +44,21 @@ set scan_strips 8
 # Placement
 # The placer's target density lies above the core's utilization, to keep wires short.
 set place_density 0.66
+
+# Clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+# Timing repair after the tree
+# Hold inside a tile reads 4 to 6 ps worse in flat timing across both levels
+# than in the tile alone, and legalizing and routing after each repair took
+# another 4 ps at FF. The hold margin covers both.
+set setup_margin_ps 10
+set hold_margin_ps 15
+
+# Global routing
+# The kit's own reduction of every routing layer's capacity, read before any change.
+set route_adjustment 0.25
+
+# Filler cells of each flavor, widest first
+# Decap cells are left out, since their M1 shapes can break spacing to wires routed before them.
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

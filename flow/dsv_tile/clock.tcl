@@ -1,0 +1,53 @@
+# dsv_tile clock tree
+
+source flow/dsv_tile/setup.tcl
+source flow/common/open.tcl
+source flow/common/report.tcl
+source flow/common/timing.tcl
+
+# Open the placed tile at SS and FF
+flow_open place {SS FF}
+
+# Build the tree through the four clock gates
+clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_enable -repair_clock_nets
+set tree_time [flow_elapsed]
+
+# Legalize the tree buffers
+detailed_placement
+
+# Read the SDC again, so that the port budgets count from the tree's mean arrival
+set ::clock_tree_built 1
+read_sdc $sdc_file
+estimate_parasitics -placement
+set before [format_slack {ss} {ss ff}]
+puts "clock: before repair\n$before"
+
+# Repair setup at SS and hold at SS and FF
+repair_timing -setup_margin $setup_margin_ps -hold_margin $hold_margin_ps
+set repair_time [flow_elapsed]
+
+# Legalize the repair buffers
+detailed_placement
+optimize_mirroring
+check_placement
+
+# Report timing and the tree at both corners
+estimate_parasitics -placement
+set counts [count_cells]
+write_report $build_dir/clock.rpt [join [list \
+  "design        $design" \
+  "stage         clock" \
+  "corners       SS [dict get $kit_corners SS] (setup, hold), FF [dict get $kit_corners FF] (hold), wire parasitics estimated from placement" \
+  [format_cells $counts] \
+  "before repair" \
+  $before \
+  "after repair, margins $setup_margin_ps ps setup and $hold_margin_ps ps hold" \
+  [format_slack {ss} {ss ff}] \
+  [format_clock clk] \
+  [format_setup 10] \
+  [format "clock tree    %.0f s" $tree_time] \
+  [format "wall time     %.0f s" [flow_elapsed]]] \n]
+report_clock_skew -setup -digits 1 > $build_dir/clock_skew.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $build_dir/clock_paths.rpt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $build_dir/clock_paths.rpt
+flow_write clock
