@@ -52,7 +52,7 @@ tile-place: $(TILE)/place.odb
 tile-clock: $(TILE)/clock.odb
 tile-route: $(TILE)/final.odb
 tile-gds: $(TILE)/final.gds
-tile-views: $(TILE)/views/dsv_tile_ss.lib $(TILE)/views/dsv_tile_ff.lib $(TILE)/views/dsv_tile.lef \
+tile-views: $(TILE)/views/dsv_tile_ss.lib $(TILE)/views/dsv_tile_tt.lib $(TILE)/views/dsv_tile_ff.lib $(TILE)/views/dsv_tile.lef \
   $(TILE)/views/dsv_tile.gds
 
 # Synthesis
@@ -116,6 +116,10 @@ $(TILE)/views/dsv_tile_ss.lib $(TILE)/views/dsv_tile_ss.spef $(TILE)/views/dsv_t
 $(TILE)/views/dsv_tile_ff.lib $(TILE)/views/dsv_tile_ff.spef &: $(TILE)/views.hash
 	@mkdir -p $(@D)
 	$(call logged,$(TILE)/views_ff.log,env LEVEL=dsv_tile CORNER=FF STAGE=final $(OPENROAD_RUN) flow/common/views.tcl)
+
+$(TILE)/views/dsv_tile_tt.lib $(TILE)/views/dsv_tile_tt.spef &: $(TILE)/views.hash
+	@mkdir -p $(@D)
+	$(call logged,$(TILE)/views_tt.log,env LEVEL=dsv_tile CORNER=TT STAGE=final $(OPENROAD_RUN) flow/common/views.tcl)
 
 $(TILE)/views/dsv_tile.gds: $(TILE)/final.gds
 	@mkdir -p $(@D)

@@ -31,6 +31,124 @@ def ladder_windows(factor=1.0):
 # Codes 0 to 7 flag any value below 65535 as under, codes 8 to 15 any non-zero value as over
 FLAGGING_WINDOWS = [(65535, 65535)] * 8 + [(0, 0)] * 8
 
+# Quarter edges of a cover inside one pixel
+QUARTERS = [(a, b) for a in range(4) for b in range(a + 1, 5)]
+
+# Window rows of the halo, as y bands
+HALO_BANDS = [(0, 16), (80, 96)]
+
+
+def step_table(row_edges):
+    """Every contribution of one shot column, with the row edges, column edges and dose that give it."""
+    table = {}
+    for top, bottom in row_edges:
+        for left, right in QUARTERS:
+            for dose in range(1, 256):
+                table.setdefault((bottom - top) * (right - left) * dose, (top, bottom, left, right, dose))
+    values = np.array(sorted(table), dtype=np.int64)
+    return values, [table[int(v)] for v in values]
+
+
+# Steps of a shot over whole rows, and of a shot inside one row
+ROW_STEPS = step_table([(0, 4)])
+PIXEL_STEPS = step_table(QUARTERS)
+
+
+def carries(old, values, start, end):
+    """Whether old + value carries from bit start through bit end, for each value."""
+    through = ((1 << (end + 1)) - 1) & ~((1 << (start + 1)) - 1)
+    return (((old & values) >> start) & 1 == 1) & (((old ^ values) & through) == through)
+
+
+def carry_walk(rng, steps, spans, randoms, target):
+    """Steps from zero up to target whose carries cover every span, with random steps among them.
+
+    A span (start, end) is covered by a carry generated at bit start that runs at least
+    through bit end. Contributions fit in 12 bits, so no span goes beyond bit 11.
+    """
+    values, _ = steps
+    left = list(spans)
+    walk = []
+    total = 0
+    for _ in range(40 * len(spans) + randoms):
+        room = values <= target - total - (4096 if left else 0)
+        if not room.any() or not left and randoms == 0:
+            break
+        if randoms > 0 and (not left or rng.random() < 0.3):
+            choice = int(rng.choice(np.nonzero(room & (values < 1000))[0]))
+            randoms -= 1
+        else:
+            hits = sum(carries(total, values, s, e) & room for s, e in left)
+            if hits.max() > 0:
+                choice = int(hits.argmax())
+            else:
+                # Step to a value from which a missing carry can be made
+                small = rng.permutation(np.nonzero(room & (values < 1500))[0])
+                choice = int(small[0])
+                for index in small[:200]:
+                    after = total + int(values[index])
+                    if any((carries(after, values, s, e) & (values <= target - after - 4096)).any() for s, e in left):
+                        choice = int(index)
+                        break
+        walk.append(choice)
+        total += int(values[choice])
+        left = [(s, e) for s, e in left if not carries(total - int(values[choice]), values[choice], s, e)]
+    assert not left, f"carry spans {left} not reached"
+
+    # Top up to the target
+    while total < target:
+        choice = int(np.nonzero(values <= target - total)[0][-1])
+        walk.append(choice)
+        total += int(values[choice])
+    return walk
+
+
+def edge_windows(response):
+    """Windows whose 32 edges sit on response values spread over their range."""
+    edges = np.sort(np.quantile(response[response > 0], (np.arange(32) + 0.5) / 32, method="nearest"))
+    return [(int(edges[k]), int(edges[k + 16])) for k in range(16)]
+
+
+def response_of(kernel, segments):
+    dose = np.concatenate([model.render_segment(shots) for shots in segments], axis=1)
+    return model.horizontal_pass(model.vertical_pass(dose, kernel), kernel)
+
+
+# The centre tap shows a lone column almost as it is, and the odd outer tap sets the rounding
+ROUNDING_KERNEL = (255, 0, 0, 0, 1)
+
+
+def rounding_column(rng):
+    """Window-row values of one column whose vertical sums lie at half a step or just below.
+
+    Stripe row i is set through window row i + 8, which no earlier stripe row uses.
+    """
+    base = 4080 * int(rng.integers(0, 9))
+    values = base + rng.integers(0, 3800, model.WINDOW_ROWS)
+    for i in range(model.STRIPE_ROWS):
+        w = i + model.HALO_ROWS
+        total = ROUNDING_KERNEL[0] * values[w] + ROUNDING_KERNEL[4] * (values[w - 4] + values[w + 4])
+        values[w + 4] += (int(rng.choice([127, 128])) - total) % 256
+    return base, values
+
+
+def edge_window(rng, value):
+    """A window exactly on the value, or with an edge a small step above or below it."""
+    step = int(rng.choice([1, 1, 2, 3, 5, 8, 13, 16, 17, 100]))
+    width = int(rng.integers(0, 2000))
+    kind = rng.random()
+    if kind < 0.5:
+        low, high = value, value
+    elif kind < 0.7:
+        low, high = value + step, value + step + width
+    elif kind < 0.9:
+        low, high = value - step - width, value - step
+    else:
+        low, high = value - step, value + step
+    low = min(max(low, 0), 65535)
+    high = min(max(high, low), 65535)
+    return low, high
+
 
 class Stream:
     def __init__(self, seed):
@@ -94,6 +212,71 @@ class Stream:
         self.block(252, 4, int(self.rng.integers(*doses)))
         self.segment_end()
 
+    def pile(self, count, columns, bands):
+        """count narrow SHOTs of random dose on the given columns, denser toward the last ones."""
+        rng = self.rng
+        shots = []
+        for _ in range(count):
+            column = columns[int(len(columns) * np.sqrt(rng.random()))]
+            if rng.random() < 0.5:
+                left, right = QUARTERS[int(rng.integers(0, len(QUARTERS)))]
+                x0, x1 = 4 * column + left, 4 * column + right
+            else:
+                x0 = 4 * column + int(rng.integers(0, 4))
+                x1 = x0 + int(rng.integers(1, 13))
+                while (x1 - 1) // 4 not in columns:
+                    x1 -= 1
+            top, bottom = bands[int(rng.integers(0, len(bands)))]
+            middle = (top + bottom) // 2
+            y0 = int(rng.integers(top, middle))
+            y1 = int(rng.integers(middle + 1, bottom + 1))
+            shots.append(model.Shot(x0, x1, y0, y1, int(rng.integers(1, 256))))
+        return shots
+
+    def row_walk(self, walk, column, bands):
+        """SHOTs over whole rows of the bands, one step of the walk each."""
+        shots = []
+        for index in walk:
+            _, _, left, right, dose = ROW_STEPS[1][index]
+            for top, bottom in bands:
+                shots.append(model.Shot(4 * column + left, 4 * column + right, top, bottom, dose))
+        return shots
+
+    def pixel_walk(self, walk, column, row):
+        """SHOTs inside one pixel, one step of the walk each."""
+        shots = []
+        for index in walk:
+            top, bottom, left, right, dose = PIXEL_STEPS[1][index]
+            shots.append(model.Shot(4 * column + left, 4 * column + right, 4 * row + top, 4 * row + bottom, dose))
+        return shots
+
+    def rounding_stripe(self, column, seed):
+        """A one-segment stripe of one column on the rounding edge, each stripe row with its own window.
+
+        It draws from its own generator and gives fixed codes, so the stripes around it keep their data.
+        """
+        rng = np.random.default_rng(seed)
+        base, values = rounding_column(rng)
+        shots = [model.Shot(4 * column, 4 * column + 4, 0, 96, 255)] * (base // 4080)
+        for row, value in enumerate(values - base):
+            if value // 16:
+                shots.append(model.Shot(4 * column, 4 * column + 4, 4 * row, 4 * row + 4, int(value // 16)))
+            if value % 16:
+                shots.append(model.Shot(4 * column, 4 * column + 1, 4 * row, 4 * row + 1, int(value % 16)))
+        response = response_of(ROUNDING_KERNEL, [shots])
+        self.reload(ROUNDING_KERNEL, [edge_window(rng, int(value)) for value in response[:, column]])
+        self.send(shots)
+
+        # Give stripe row i code i
+        def codes(stripe, response, rng):
+            return np.repeat(np.arange(model.STRIPE_ROWS)[:, None], response.shape[1], axis=1)
+        self.stripe_end(codes)
+
+    def send(self, shots):
+        for shot in shots:
+            self.shot(shot.x0, shot.x1, shot.y0, shot.y1, shot.dose)
+        self.segment_end()
+
 
 # Code policies
 
@@ -125,6 +308,17 @@ def mixed(share):
         chosen = rng.random(response.shape) < share
         return np.where(chosen, random_codes(stripe, response, rng), codes)
     return choose
+
+
+def nearest_edge(stripe, response, rng):
+    """Code whose window edge lies nearest the response, so that a small error changes a flag."""
+    low = np.array([w[0] for w in stripe.windows])[:, None, None]
+    high = np.array([w[1] for w in stripe.windows])[:, None, None]
+    value = response[None]
+    to_low = np.where(value >= low, value - low + 1, low - value)
+    to_high = np.where(value <= high, high - value + 1, value - high)
+    distance = np.minimum(to_low, to_high) + rng.random(to_low.shape)
+    return distance.argmin(axis=0)
 
 
 def flagged_ends(stripe, response, rng):
@@ -237,6 +431,9 @@ def case_config():
         s.scatter(16, 4)
         s.segment_end()
     s.stripe_end(normal)
+
+    # Windows on and next to the response of each row, sums on the rounding edge
+    s.rounding_stripe(100, 211)
 
     # Configuration after the last stripe, which the block must take without hanging
     s.kernel(NORMAL_KERNEL)
@@ -365,6 +562,38 @@ def case_edges():
     s.shot(600, 604, 40, 44, 15)
     s.segment_end()
     s.stripe_end(sensitive)
+
+    # Carry chains through every adder, seen through windows of exactly the values they give
+    # The centre tap alone shows each stripe pixel on its own, and the outer tap alone each halo
+    # pixel, four columns to either side. Steps over whole rows are multiples of four, so carries
+    # from bits 0 and 1 come from steps inside single pixels.
+    long_spans = [(start, end) for start in range(2, 11) for end in range(start + 1, 12)]
+    short_spans = [(0, 8), (1, 9), (0, 11), (1, 11)]
+    full_step = int(np.nonzero(ROW_STEPS[0] == 4080)[0][0])
+    for kernel, rows, bands in (((255, 0, 0, 0, 0), range(4, 20), [(0, 96)]),
+                                ((0, 0, 0, 0, 255), [0, 1, 2, 3, 20, 21, 22, 23], HALO_BANDS)):
+        shots = s.row_walk(carry_walk(s.rng, ROW_STEPS, long_spans, 12, 60000), 20, bands)
+        shots += s.row_walk([full_step] * 17, 40, bands)
+        for row in rows:
+            shots += s.pixel_walk(carry_walk(s.rng, PIXEL_STEPS, short_spans, 8, 20000), 60, row)
+        values = np.unique(response_of(kernel, [shots]))
+        assert len(values) <= 16, "too many values for exact windows"
+        s.reload(kernel, [(int(v), int(v)) for v in values] + [(0, 65535)] * (16 - len(values)))
+        s.send(shots)
+        s.stripe_end(matching(0.0, narrowest=True))
+
+    # Dense piles of random doses, in both buffer sets, from low sums up to saturation
+    # The halo piles stand in groups of four columns, four apart, so that each is seen alone.
+    centre = (255, 0, 0, 0, 0)
+    outer = (255, 0, 0, 0, 255)
+    groups = [column for first in range(0, 16, 8) for column in range(first, first + 4)]
+    for kernel, columns, bands in ((centre, list(range(100, 116)), [(0, 96)]),
+                                   (outer, groups, HALO_BANDS)):
+        segments = [s.pile(400, columns, bands) for _ in range(2)]
+        s.reload(kernel, edge_windows(response_of(kernel, segments)))
+        for shots in segments:
+            s.send(shots)
+        s.stripe_end(nearest_edge)
     return s
 
 

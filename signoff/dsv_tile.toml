@@ -29,9 +29,20 @@ output_pct = [0, 70]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
+# power from the top's sustained workload, as seen by tile 0
+# The grid is fed over the M5 straps, the tile's supply pins, where the top's via stacks land.
+[power]
+workload = "test=workload"
+
 # M6 and above stay free for the top
 [routing]
 top_supply_layer = "M5"
+
+# tile alone at its ports: reset values of both copies, write order, window edges
+[[extra_bench]]
+top = "dsv_tile_tb"
+files = ["tests/dsv_tile_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
 
 # scan flops and chains are made on the floorplan and placed databases
 [[inserted]]

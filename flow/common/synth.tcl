@@ -89,6 +89,22 @@ check -assert -mapped
 # Write the netlist
 write_verilog -noexpr -noattr -nohex -nodec $build_dir/synth.v
 
+# Drop parameters from the instances of hardened blocks
+# read_slang records the block's own parameters on each instance, and neither
+# OpenROAD nor sign-off accepts a parameter on a hardened block.
+if {[llength $synth_blackboxes] > 0} {
+  set channel [open $build_dir/synth.v]
+  set netlist [read $channel]
+  close $channel
+  foreach module $synth_blackboxes {
+    set dropped [regsub -all "(\\m$module) #\\(\[^;\]*?\\)\\s+(\\\\)" $netlist {\1 \2} netlist]
+    puts "synth: dropped the parameters of $dropped instances of $module"
+  }
+  set channel [open $build_dir/synth.v w]
+  puts -nonewline $channel $netlist
+  close $channel
+}
+
 # Count cells, area and flavors
 set stat_args $liberty_args
 foreach library $macro_libraries {
