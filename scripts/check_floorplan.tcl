@@ -224,5 +224,26 @@ set balanced [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$l
 result [expr {[llength $lengths] == [llength $scan_inputs] && ![llength $broken] && $unchained == 0 && ![llength $plain] && $balanced}] scan_chains \
   "lengths [join $lengths {, }], [dict size $flops] scan flops, $unchained off the chains, [llength $plain] without scan[expr {[llength $broken] ? ", [join $broken {; }]" : ""}]"
 
+# Check every supply pin of every instance reaches its grid
+set unconnected {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getName] ni {VDD VSS}} {
+      lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+set grid_faults {}
+foreach net_name {VDD VSS} {
+  if {[catch {check_power_grid -net $net_name} message]} {
+    lappend grid_faults "$net_name: $message"
+  }
+}
+result [expr {![llength $unconnected] && ![llength $grid_faults]}] supply \
+  "[llength $unconnected] supply pins off VDD and VSS[expr {[llength $unconnected] ? " ([join [lrange $unconnected 0 4] {, }])" : ""}][expr {[llength $grid_faults] ? ", [join $grid_faults {; }]" : ""}]"
+
 puts "check_floorplan: $passed passed, $failed failed"
 exit [expr {$failed ? 1 : 0}]

@@ -25,6 +25,9 @@ detailed_placement
 optimize_mirroring
 check_placement
 
+# Connect the supply pins of the new buffers
+global_connect
+
 # Report setup at SS after placement
 estimate_parasitics -placement
 set counts [count_cells]
