@@ -188,8 +188,13 @@ growth of 8 to 24% from synthesis to the routed database, the core needs
 
    27,000 x 0.12 um\ :sup:`2` x 1.16 / 0.58 = 6,480 um\ :sup:`2`,
 
-a square of about 80 um. The flow recomputes the side from the synthesized area
-and prints it. Every signal pin and the clock pin are on the north edge. The
+a square of about 80 um. The flow recomputes the side from the synthesized
+area. The first synthesis gave 3,449 um\ :sup:`2` and the scan swap adds
+207 um\ :sup:`2`. With a growth of 1.08, since timing was met at placement,
+
+   3,656 um\ :sup:`2` x 1.08 / 0.58 = 6,807 um\ :sup:`2`,
+
+so the core is 82.4 by 82.6 um and the tile 85.1 by 85.3 um. Every signal pin and the clock pin are on the north edge. The
 tile routes signals on M1 to M5. Its supply grid is M1 and M2 rails with M5
 straps, which are its supply pins, and M6 and above stay free for the top.
 
@@ -207,14 +212,14 @@ between a row and the band.
      - Derivation
      - Size
    * - Die width
-     - 4 tiles of 80 um and 3 channels of 12 um
-     - 356 um
+     - 4 tiles of 85.1 um and 3 channels of 11.7 um
+     - 375.4 um
    * - Band height
      - 84 um SRAMs plus pin and supply margin
-     - 96 um
+     - 96.1 um
    * - Die height
-     - 2 tiles, the band and 2 channels
-     - 280 um
+     - 2 tiles of 85.3 um, the band and 2 channels of 11.9 um
+     - 290.5 um
    * - SRAMs in the band
      - 2 x (33.25 + 16.72 + 16.72) um plus 5 um pin channels
      - 163 um
@@ -270,10 +275,11 @@ Budgets
      - 27,000 placed at ``LANES`` = 2
      - placed count, synthesis count under the locked ceiling
    * - Top cells
-     - 18,000 placed of its own
+     - 42,000 placed of its own (first placement; the planning estimate was
+       18,000)
      - placed count, synthesis count under the locked ceiling
    * - Whole design
-     - about 234,000 placed cells
+     - about 265,000 placed cells (planning estimate 234,000)
      - project script on both final databases
    * - Tile utilization
      - 58%
@@ -287,3 +293,11 @@ Budgets
    * - Throughput
      - 256 cycles per segment
      - ``FIGURE segment_cycles`` in the sustained workload
+
+The top's own logic came out well above the planning estimate of 18,000
+placed cells. The report FIFO with two write ports takes about 10,000 cells,
+the rasterizer's 24 saturating adders and contribution products with their
+registers about 12,700, and the decoder's queue and persistent configuration
+about 6,600. The function is as specified, so the estimate is corrected here
+rather than the logic. The synthesized count (39,832) stays under the locked
+ceiling of 1.5 times 36,000.

@@ -1,0 +1,101 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command that decided
+something. Setup figures are at SS (0.63 V, 100 C) with 5% OCV and 28 ps
+uncertainty, hold at SS and FF with 8 ps. Figures before routing use wire
+parasitics estimated from placement. Top-level figures rest on the tile's
+abstract and Liberty views written from the placed tile, so they are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - :doc:`tile-synthesis-1`
+     - dad92f1
+     - dsv_tile
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 27,698
+     - 3,449 cells
+   * - :doc:`tile-place-1`
+     - ceac628
+     - dsv_tile
+     - placement
+     - +16.4
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 27,899
+     - 6,808 core
+   * - :doc:`top-place-1`
+     - see record
+     - dsv_top
+     - placement
+     - -1.6 (estimate)
+     - -1.6
+     - not timed
+     - not routed
+     - not routed
+     - 42,031
+     - 109,064 die
+   * - :doc:`tile-route-1`
+     - 4bc24f6
+     - dsv_tile
+     - GDS, SIGNOFF PASS
+     - +24.7
+     - 0
+     - +11.7 (FF)
+     - 0
+     - 0
+     - 30,589
+     - 6,808 core
+   * - :doc:`top-place-2`
+     - c1b950d
+     - dsv_top
+     - placement
+     - -12.2 (estimate)
+     - -12.2
+     - not timed
+     - not routed
+     - not routed
+     - 42,492
+     - 109,064 die
+   * - :doc:`function-1`
+     - d0f4788
+     - both
+     - bench, coverage, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - :doc:`function-2`
+     - 7b2f0c3
+     - both
+     - bench, coverage, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
