@@ -131,7 +131,7 @@ $(TILE)/summary.txt: $(TILE)/synth.v $(TILE)/floorplan.odb $(TILE)/place.odb $(T
 	@for report in synth floorplan place clock route views/dsv_tile_ss views/dsv_tile_ff; do cat $(TILE)/$$report.rpt; echo; done > $@
 	@grep -h '^stream:' $(TILE)/finish.log >> $@
 	@echo >> $@
-	@sed -n '/^Startpoint/,/slack/p' $(TILE)/route_paths.rpt | head -n 80 >> $@
+	@sed -n '/^Startpoint/,/slack/p' $(TILE)/route_paths.rpt | awk 'NR <= 80' >> $@
 	@echo "wrote $@"
 
 # Full sign-off of the routed tile, its verdict added to the stage figures
