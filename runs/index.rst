@@ -66,6 +66,17 @@ estimates.
      - 0
      - 30,589
      - 6,808 core
+   * - :doc:`tile-route-2`
+     - 7f831eb
+     - dsv_tile
+     - GDS, SIGNOFF PASS
+     - +25.4
+     - 0
+     - +11.7 (FF)
+     - 0
+     - 0
+     - 30,589
+     - 6,808 core
    * - :doc:`top-place-2`
      - c1b950d
      - dsv_top

@@ -11,7 +11,7 @@ SRAMs and eight copies of a hardened convolution tile, `dsv_tile`.
 ![Placed top level: eight tiles in two rows around the SRAM band](doc/images/dsv_top_place.png)
 
 **Status: not signed off.** The tile `dsv_tile` is routed, streamed to GDS
-and passed a whole `signoff run` (SIGNOFF PASS, run tile-route-1). The top
+and passed a whole `signoff run` (SIGNOFF PASS, run tile-route-2). The top
 level is placed at full size on the designed floorplan. Its clock tree,
 routing, GDS and full sign-off are open, and the mutant check at the top
 stands in `signoff/pending`.
@@ -23,7 +23,7 @@ estimates. Run records are in `runs/`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS | 941 ps, slack >= 0 | tile +24.7 ps routed (sign-off); top -12.2 ps placed, flow mode (estimate) | tile-route-1 (4bc24f6), top-place-2 (c1b950d) |
+| Core clock, setup at SS | 941 ps, slack >= 0 | tile +25.4 ps routed (sign-off); top -12.2 ps placed, flow mode (estimate) | tile-route-2 (7f831eb), top-place-2 (c1b950d) |
 | Hold at SS and FF | slack >= 0 with 8 ps uncertainty | tile +11.7 ps at FF (sign-off); top not yet timed | tile-route-1 |
 | Throughput | 256 cycles per segment | 256 (`bench_segment_cycles`) | function-1 (d0f4788) |
 | Tile cells | about 27,000 placed | 27,896 placed, 30,589 routed | tile-route-1 |
