@@ -41,7 +41,11 @@ if {$mode eq "shift"} {
 }
 
 # Drive and load the ports
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# A timing model is written without driving cells, since the cell's delay
+# would enter every arc of the model and the next level adds its own driver.
+if {![info exists ::timing_model] || !$::timing_model} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4.0 [all_outputs]
 
 # Derate for on-chip variation

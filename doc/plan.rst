@@ -241,9 +241,12 @@ east edges, and the bus runs on M6 over the north tile row between them.
 Power
 -----
 
-The top routes signals on M1 to M7 and keeps M8 and M9 for the supply mesh,
-which joins the band's M5 and M6 straps and the tiles' M5 straps through via
-stacks. Power arrives from flip-chip bumps on a regular array, each rail with a
+The top routes signals on M1 to M7 and keeps M8 and M9 for the supply mesh.
+In the band and the channels the mesh reaches the M5 and M6 straps through M7
+straps (0.544 um wide, 10.8 um pitch), and over each tile it reaches the
+tile's M5 straps through via stacks. No stack runs from M5 to M8 outside the
+tiles, because each one lands a pad under the M8 strap that cuts the M6 tracks,
+and M6 is the only horizontal layer over the SRAMs. Power arrives from flip-chip bumps on a regular array, each rail with a
 bump every 50 um in both directions. Each bump is modelled as feed points along
 the M9 straps under its 16 um pad.
 

@@ -5,7 +5,7 @@ set thresholds {L SL R}
 
 # Take estimates as met within 15% either way
 set estimate_band 0.15
-set estimates {dsv_tile 27000 dsv_top 18000}
+set estimates {dsv_tile 27000 dsv_top 42000}
 set whole_estimate 234000
 set planned_tiles 8
 

@@ -30,13 +30,18 @@ set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 set top_level [[$tech findLayer $top_layer] getRoutingLevel]
 
-# Check utilization of cells and taps over the core
+# Check utilization of cells and taps over the core, fill left out
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set cell_area 0.0
 set taps 0
+set fill 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER" || [regexp {^(FILLER|DECAP)} [$master getName]]} {
+    incr fill
+    continue
+  }
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[$master getType] eq "CORE_WELLTAP"} {
     incr taps
@@ -45,7 +50,7 @@ foreach inst [$block getInsts] {
 set utilization [expr {$cell_area / $core_area}]
 lassign $utilization_band low high
 result [expr {$utilization >= $low && $utilization <= $high}] utilization \
-  [format "%.1f%% of %.1f um2, band %.0f%% to %.0f%%" [expr {100 * $utilization}] $core_area [expr {100 * $low}] [expr {100 * $high}]]
+  [format "%.1f%% of %.1f um2, band %.0f%% to %.0f%%, %d fill cells left out" [expr {100 * $utilization}] $core_area [expr {100 * $low}] [expr {100 * $high}] $fill]
 
 # Check the core is near square
 set aspect [expr {double([$core dy]) / [$core dx]}]

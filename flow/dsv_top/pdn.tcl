@@ -12,28 +12,35 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the core grid
 # M1 and M2 follow the rows, M5 and M6 straps serve the band and the
-# channels, and the M8 and M9 mesh spans the die under the bumps. The M5
-# pitch of 2.16 um puts a strap pair into every SRAM pin-access channel,
-# whose rows are only about 4 um wide between the halos.
+# channels, M7 straps carry the supply down from the M8 and M9 mesh, and the
+# mesh spans the die under the bumps. The M5 pitch of 2.16 um puts a strap
+# pair into every SRAM pin-access channel, whose rows are only about 4 um wide
+# between the halos.
+# M8 is fed through M7 and M6 rather than by stacks from every M5 strap. Such
+# stacks put a 1.6 um tall M6 landing every 1.08 um under each M8 strap, which
+# took 40% of the M6 tracks, the only horizontal layer over the SRAMs.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 5.4
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 3.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 3.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# Space the V6 cuts of the stacks at 78 nm and the V8 cuts at 114 nm, since
+# Space the V6 and V7 cuts at 78 nm and the V8 cuts at 114 nm, since
 # pdngen's default arrays break the deck's via spacing above M6.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Join the tile straps to the mesh
 # Each tile's M5 straps are its supply pins, reached by stacks from M8. The
-# tile grid takes the core grid's M5 and M6 straps off the tiles, so over a
-# tile only the stacks and the M8 and M9 mesh stand above M5.
+# tile grid takes the core grid's straps off the tiles, so over a tile only
+# the stacks and the M8 and M9 mesh stand above M5. M7 straps over the tiles
+# would reach the die's edge and run into the pins there.
 # Its halo is half of the rows' 1 um keep-out, so that the core straps in the
 # channels still reach the first rail beside a tile.
 define_pdn_grid -name tile -voltage_domains CORE -macro -cells dsv_tile -halo {0.5 0.5 0.5 0.5}

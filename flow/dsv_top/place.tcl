@@ -89,7 +89,9 @@ for {set chain 0} {$chain < [llength $scan_inputs]} {incr chain} {
   set latch [odb::dbInst_create $block [$db findMaster DLLx1_ASAP7_75t_L] scan_lockup_$chain]
   [$latch findITerm D] connect $net
   [$latch findITerm CLK] connect [[$tile findITerm clk] getNet]
-  set net [odb::dbNet_create $block scan_lockup_$chain]
+  # Give the latch's output net a name of its own, since a SPEF node of a net
+  # named as an instance reads as that instance's pin.
+  set net [odb::dbNet_create $block scan_lockup_${chain}_out]
   [$latch findITerm Q] connect $net
   $tile_input connect $net
   lassign [$tile_input getAvgXY] found x y

@@ -23,14 +23,14 @@ foreach master $sram_masters {
 # Tile views
 set tile_views build/dsv_tile/views
 set tile_lef $tile_views/dsv_tile.lef
-set tile_liberty [dict create SS $tile_views/dsv_tile_ss.lib FF $tile_views/dsv_tile_ff.lib]
+set tile_liberty [dict create SS $tile_views/dsv_tile_ss.lib FF $tile_views/dsv_tile_ff.lib TT $tile_views/dsv_tile_tt.lib]
 
 # Macro LEFs and Liberty by corner
 # The SRAMs have one typical view, which serves every corner.
 set macro_lefs [concat $sram_lefs [list $tile_lef]]
 # Synthesis takes the tile from its RTL as a black box, so only OpenROAD reads
 # the tile's Liberty.
-set macro_liberty [dict create SS $sram_liberty FF $sram_liberty]
+set macro_liberty [dict create SS $sram_liberty FF $sram_liberty TT $sram_liberty]
 if {[info commands yosys] eq ""} {
   dict for {corner library} $tile_liberty {
     if {[file exists $library]} {
@@ -63,7 +63,7 @@ set tile_power_mw 20.0
 # Routing and supply layers
 set signal_layers M2-M7
 set clock_layers M4-M7
-set supply_layers {M1 M2 M5 M6 M8 M9}
+set supply_layers {M1 M2 M5 M6 M7 M8 M9}
 
 # Pins by edge
 set pin_layer_north_south M7
