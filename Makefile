@@ -15,7 +15,7 @@ SIGNOFF ?= signoff
 TOOL_VERSIONS := $(shell $(YOSYS) -V 2>/dev/null; $(OPENROAD) -version 2>/dev/null)
 
 .PHONY: all tile tile-synth tile-floorplan tile-place tile-clock tile-route tile-gds tile-views tile-signoff check-fourstate check-cells \
-  check-floorplan cases FORCE
+  check-floorplan check-routed check-cells-final cases signoff FORCE
 
 all: tile
 
@@ -145,6 +145,10 @@ tile-signoff: tile
 check-floorplan: $(TILE)/place.odb
 	env LEVEL=dsv_tile CHECK_DATABASE=$(TILE)/place.odb $(OPENROAD_RUN) scripts/check_floorplan.tcl
 
+# The same targets on the routed tile, utilization against 58% among them
+check-routed: $(TILE)/final.odb
+	env LEVEL=dsv_tile CHECK_DATABASE=$(TILE)/final.odb $(OPENROAD_RUN) scripts/check_floorplan.tcl
+
 # Test cases from the reference model
 cases:
 	OPENBLAS_NUM_THREADS=1 python3 model/gen_cases.py
@@ -156,6 +160,14 @@ check-fourstate:
 # Placed cells by level and threshold voltage, SLVT share
 check-cells: $(TILE)/place.odb
 	env CELL_DATABASES="$(TILE)/place.odb $(wildcard build/dsv_top/place.odb)" $(OPENROAD_RUN) scripts/cell_report.tcl
+
+# The same on both final databases, the whole design's count among them
+check-cells-final: $(TILE)/final.odb build/dsv_top/final.odb
+	env CELL_DATABASES="$^" $(OPENROAD_RUN) scripts/cell_report.tcl
+
+# Both levels from RTL to GDS, sign-off and the project's own checks, timed
+signoff:
+	THREADS=$(THREADS) scripts/signoff_all.sh
 
 FORCE:
 

@@ -12,6 +12,7 @@ parser.add_argument("--lef", nargs="+", required=True)
 parser.add_argument("--gds", nargs="+", required=True)
 parser.add_argument("--top", required=True)
 parser.add_argument("--out", required=True)
+parser.add_argument("--allow-empty", nargs="*", default=[], help="cells that may stay empty, such as macros without layout")
 args = parser.parse_args()
 
 # Read the DEF with the platform's layer map
@@ -46,7 +47,7 @@ output.dbu = layout.dbu
 output.create_cell(args.top).copy_tree(top)
 
 # Stop on a cell without layout or outside the tree
-empty = [cell.name for cell in output.each_cell() if cell.is_empty()]
+empty = [cell.name for cell in output.each_cell() if cell.is_empty() and cell.name not in args.allow_empty]
 orphans = [cell.name for cell in output.each_cell() if cell.name != args.top and cell.parent_cells() == 0]
 for name in empty:
     print(f"stream: cell {name} has no layout")

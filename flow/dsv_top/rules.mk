@@ -5,9 +5,9 @@ TOP_SETUP = flow/dsv_top/setup.tcl constraints/dsv_top.sdc
 TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/dsv_top.json"))["files"]))')
 TOP_VIEWS = $(TILE)/views/dsv_tile.lef $(TILE)/views/dsv_tile_ss.lib $(TILE)/views/dsv_tile_ff.lib
 
-.PHONY: top top-synth top-floorplan top-pdn top-place top-early
+.PHONY: top-signoff check-flat-timing check-scan check-scan-selftest top top-synth top-floorplan top-pdn top-place top-clock top-groute top-route top-gds top-views top-early
 
-top: $(TOP)/summary.txt
+top: top-views $(TOP)/summary.txt
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
 top-pdn: $(TOP)/pdn.odb
@@ -45,11 +45,97 @@ $(TOP)/place.odb: $(TOP)/place.hash
 	$(call logged,$(TOP)/place.log,env QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/dsv_top/place.tcl)
 	@tail -n +3 $(TOP)/place.rpt
 
-# Stage figures in one file
-$(TOP)/summary.txt: $(TOP)/synth.v $(TOP)/floorplan.odb $(TOP)/pdn.odb $(TOP)/place.odb
-	@cat $(TOP)/synth.rpt $(TOP)/floorplan.rpt $(TOP)/pdn.rpt $(TOP)/place.rpt > $@
-	@echo "wrote $@"
 
 # Constraints and ports against the specification's limits, on the synthesized netlist
 top-early: $(TOP)/synth.v
 	signoff run signoff/dsv_top.toml --early $(TOP)/synth.v
+
+# Clock tree, SRAM clock pins on the register tree, repair at SS and FF
+top-clock: $(TOP)/clock.odb
+
+$(TOP)/clock.hash: FORCE $(TOP)/place.odb flow/dsv_top/clock.tcl $(TOP_SETUP) $(COMMON_OPENROAD) flow/common/timing.tcl
+	$(call hash_inputs,$(filter-out FORCE,$^))
+
+$(TOP)/clock.odb: $(TOP)/clock.hash
+	$(call logged,$(TOP)/clock.log,$(OPENROAD_RUN) flow/dsv_top/clock.tcl)
+	@tail -n +3 $(TOP)/clock.rpt
+
+# Global route and repair on the routes
+top-groute: $(TOP)/groute.odb
+
+$(TOP)/groute.hash: FORCE $(TOP)/clock.odb flow/dsv_top/groute.tcl $(TOP_SETUP) $(COMMON_OPENROAD) flow/common/timing.tcl
+	$(call hash_inputs,$(filter-out FORCE,$^))
+
+$(TOP)/groute.odb: $(TOP)/groute.hash
+	$(call logged,$(TOP)/groute.log,$(OPENROAD_RUN) flow/dsv_top/groute.tcl)
+	@tail -n +3 $(TOP)/groute.rpt
+
+# Detailed routing, fill and extraction
+top-route: $(TOP)/final.odb
+
+$(TOP)/route.hash: FORCE $(TOP)/groute.odb flow/dsv_top/route.tcl $(TOP_SETUP) $(COMMON_OPENROAD) flow/common/timing.tcl
+	$(call hash_inputs,$(filter-out FORCE,$^))
+
+$(TOP)/final.odb $(TOP)/final.def &: $(TOP)/route.hash
+	$(call logged,$(TOP)/route.log,$(OPENROAD_RUN) flow/dsv_top/route.tcl)
+	@tail -n +3 $(TOP)/route.rpt
+
+# GDS with the tiles' layouts, and the picture
+top-gds: $(TOP)/final.gds
+
+$(TOP)/finish.hash: FORCE $(TOP)/final.def $(TILE)/views/dsv_tile.gds flow/dsv_top/finish.tcl flow/dsv_top/setup.tcl \
+  flow/common/kit.tcl flow/common/stream.py flow/common/picture.py
+	$(call hash_inputs,$(filter-out FORCE,$^))
+
+$(TOP)/final.gds $(TOP)/dsv_top.png &: $(TOP)/finish.hash
+	$(call logged,$(TOP)/finish.log,tclsh flow/dsv_top/finish.tcl)
+	@grep -h '^stream: wrote' $(TOP)/finish.log
+
+# Hand-off views, one corner a session
+top-views: $(TOP)/views/dsv_top_ss.lib $(TOP)/views/dsv_top_tt.lib $(TOP)/views/dsv_top_ff.lib $(TOP)/views/dsv_top.gds
+
+$(TOP)/views.hash: FORCE $(TOP)/final.odb flow/common/views.tcl $(TOP_SETUP) $(COMMON_OPENROAD)
+	$(call hash_inputs,$(filter-out FORCE,$^))
+
+$(TOP)/views/dsv_top_ss.lib $(TOP)/views/dsv_top_ss.spef $(TOP)/views/dsv_top.lef \
+  $(TOP)/views/dsv_top.v $(TOP)/views/dsv_top.sdc &: $(TOP)/views.hash
+	@mkdir -p $(@D)
+	$(call logged,$(TOP)/views_ss.log,env LEVEL=dsv_top CORNER=SS STAGE=final $(OPENROAD_RUN) flow/common/views.tcl)
+
+$(TOP)/views/dsv_top_ff.lib $(TOP)/views/dsv_top_ff.spef &: $(TOP)/views.hash
+	@mkdir -p $(@D)
+	$(call logged,$(TOP)/views_ff.log,env LEVEL=dsv_top CORNER=FF STAGE=final $(OPENROAD_RUN) flow/common/views.tcl)
+
+$(TOP)/views/dsv_top_tt.lib $(TOP)/views/dsv_top_tt.spef &: $(TOP)/views.hash
+	@mkdir -p $(@D)
+	$(call logged,$(TOP)/views_tt.log,env LEVEL=dsv_top CORNER=TT STAGE=final $(OPENROAD_RUN) flow/common/views.tcl)
+
+$(TOP)/views/dsv_top.gds: $(TOP)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Stage figures in one file
+$(TOP)/summary.txt: $(TOP)/synth.v $(TOP)/floorplan.odb $(TOP)/pdn.odb $(TOP)/place.odb $(TOP)/clock.odb \
+  $(TOP)/groute.odb $(TOP)/final.odb $(TOP)/final.gds $(TOP)/views/dsv_top_ss.lib $(TOP)/views/dsv_top_ff.lib
+	@for report in synth floorplan pdn place clock groute route views/dsv_top_ss views/dsv_top_ff; do \
+	  cat $(TOP)/$$report.rpt; echo; done > $@
+	@grep -h '^stream:' $(TOP)/finish.log >> $@
+	@echo "wrote $@"
+
+# Full sign-off of the top
+top-signoff: top
+	$(SIGNOFF) run signoff/dsv_top.toml -j $(THREADS) --out build/signoff/dsv_top | tee $(TOP)/signoff.log
+
+# Flat timing of the top with its tiles, every mode at SS and FF
+check-flat-timing: $(TOP)/views/dsv_top.v $(TOP)/views/dsv_top_ss.spef $(TOP)/views/dsv_top_ff.spef \
+  $(TILE)/views/dsv_tile.v $(TILE)/views/dsv_tile_ss.spef $(TILE)/views/dsv_tile_ff.spef
+	FLAT_JOBS=6 scripts/flat_timing.sh
+
+# Scan shift through every chain, the tile netlist linked into all eight instances
+check-scan: $(TOP)/views/dsv_top.v $(TILE)/views/dsv_tile.v
+	scripts/scan_shift.sh --top $(TOP)/views/dsv_top.v --tile $(TILE)/views/dsv_tile.v --threads 6
+
+# One link of chain 5 cut: chain 5 alone must fail
+check-scan-selftest: $(TOP)/views/dsv_top.v $(TILE)/views/dsv_tile.v
+	scripts/scan_shift.sh --top $(TOP)/views/dsv_top.v --tile $(TILE)/views/dsv_tile.v --threads 6 \
+	  --work build/checks/scan_shift_break --break 5
