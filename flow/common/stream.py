@@ -1,6 +1,7 @@
 # Stream a routed block to GDS
 
 import argparse
+import os
 import sys
 
 import klayout.db as db
@@ -18,11 +19,16 @@ args = parser.parse_args()
 # Read the DEF with the platform's layer map
 # The technology file names its LEFs relative to the DEF's folder, and a DEF
 # read from elsewhere then loses its vias with only a warning. The LEFs are
-# therefore given here by their full paths.
+# therefore given here by their full paths. A relative LEF path is read from
+# the DEF's folder too, and a macro whose LEF is missed there is placed as an
+# empty dummy, so a mirrored tile lands a tile height off.
 technology = db.Technology()
 technology.load(args.tech)
 options = technology.load_layout_options
-options.lefdef_config.lef_files = args.lef
+missing = [path for path in args.lef if not os.path.isfile(path)]
+if missing:
+    sys.exit(f"stream: missing LEF {' '.join(missing)}")
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in args.lef]
 options.lefdef_config.read_lef_with_def = False
 layout = db.Layout()
 layout.read(args.def_file, options)

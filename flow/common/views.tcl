@@ -2,9 +2,11 @@
 # With several corners loaded, every model gets the slow corner's clock-to-output.
 
 set level $::env(LEVEL)
+source flow/$level/setup.tcl
+
+# Take the corner and stage after the level's settings, whose loops may reuse the names
 set corner $::env(CORNER)
 set stage $::env(STAGE)
-source flow/$level/setup.tcl
 source flow/common/open.tcl
 source flow/common/report.tcl
 set name [string tolower $corner]
@@ -18,7 +20,7 @@ set ::clock_tree_built [expr {$stage ni {floorplan place}}]
 flow_open $stage $corner
 
 # Take wire parasitics from extraction once routed, else from placement
-if {$stage eq "final"} {
+if {$stage in {final eco}} {
   extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
   write_spef $views_dir/${design}_$name.spef
   read_spef $views_dir/${design}_$name.spef
@@ -48,7 +50,7 @@ set lines [list \
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
   puts "views: wrote $views_dir/$design.lef"
-  if {$stage eq "final"} {
+  if {$stage in {final eco}} {
     write_verilog $views_dir/$design.v
     puts "views: wrote $views_dir/$design.v"
     set ::timing_model 0
