@@ -446,3 +446,16 @@ counts as zero and produces no flags. The tile gives one ``flag_valid`` for each
 column that is not a flush column, in the order the columns entered, once four
 more columns have entered after it. Every tile gets the same columns in the
 same cycles, so all tiles raise ``flag_valid`` together.
+
+RTL freeze
+----------
+
+The RTL in ``rtl/`` is frozen at commit 4bc24f6, where the saturating adder of
+the rasterizer took its final form. The first full pass through layout and
+sign-off of both levels called for no change to it. The top's remaining setup
+misses lie in the wires of the read-modify-write across the SRAM band, the
+mutants that survive at the top sit inside the tiles on signals that the top
+never reads, and a surviving mutant is answered by a better test, never by a
+change to the design. From here on an RTL change needs a failing test, a
+report or a review finding as its reason, and it reopens every run that rests
+on the netlist.

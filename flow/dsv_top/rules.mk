@@ -5,7 +5,7 @@ TOP_SETUP = flow/dsv_top/setup.tcl constraints/dsv_top.sdc
 TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/dsv_top.json"))["files"]))')
 TOP_VIEWS = $(TILE)/views/dsv_tile.lef $(TILE)/views/dsv_tile_ss.lib $(TILE)/views/dsv_tile_ff.lib
 
-.PHONY: top-signoff check-flat-timing check-scan check-scan-selftest top top-synth top-floorplan top-pdn top-place top-clock top-groute top-route top-gds top-views top-early
+.PHONY: top-signoff check-flat-timing check-scan check-scan-selftest top top-synth top-floorplan top-pdn top-place top-clock top-groute top-route top-eco top-gds top-views top-early
 
 top: top-views $(TOP)/summary.txt
 top-synth: $(TOP)/synth.v
@@ -76,9 +76,19 @@ top-route: $(TOP)/final.odb
 $(TOP)/route.hash: FORCE $(TOP)/groute.odb flow/dsv_top/route.tcl $(TOP_SETUP) $(COMMON_OPENROAD) flow/common/timing.tcl
 	$(call hash_inputs,$(filter-out FORCE,$^))
 
-$(TOP)/final.odb $(TOP)/final.def &: $(TOP)/route.hash
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/droute.odb &: $(TOP)/route.hash
 	$(call logged,$(TOP)/route.log,$(OPENROAD_RUN) flow/dsv_top/route.tcl)
 	@tail -n +3 $(TOP)/route.rpt
+
+# Repair of slew, setup and hold on the routed top, routed again in detail
+top-eco: $(TOP)/eco.odb
+
+$(TOP)/eco.hash: FORCE $(TOP)/droute.odb flow/dsv_top/eco.tcl $(TOP_SETUP) $(COMMON_OPENROAD) flow/common/timing.tcl
+	$(call hash_inputs,$(filter-out FORCE,$^))
+
+$(TOP)/eco.odb $(TOP)/eco.def &: $(TOP)/eco.hash
+	$(call logged,$(TOP)/eco.log,$(OPENROAD_RUN) flow/dsv_top/eco.tcl)
+	@tail -n +3 $(TOP)/eco.rpt
 
 # GDS with the tiles' layouts, and the picture
 top-gds: $(TOP)/final.gds
