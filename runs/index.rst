@@ -88,6 +88,61 @@ estimates.
      - not routed
      - 42,492
      - 109,064 die
+   * - :doc:`top-groute-1`
+     - 098ede7
+     - dsv_top
+     - global route (stopped)
+     - -315.1 (estimate)
+     - -63,464
+     - -140.8 (FF)
+     - 0 after 25 rounds
+     - not routed
+     - 47,876
+     - 109,064 die
+   * - :doc:`top-groute-2`
+     - 6bf6ec0
+     - dsv_top
+     - global route
+     - -6.6 (estimate)
+     - -11.9
+     - +6.9 (FF)
+     - 0
+     - not routed
+     - 47,810
+     - 109,064 die
+   * - :doc:`top-route-1`
+     - a231afd
+     - dsv_top
+     - GDS, full sign-off
+     - -38.4 (estimate)
+     - -1,913
+     - -1.9 (FF)
+     - 0
+     - see record
+     - 47,810
+     - 109,064 die
+   * - :doc:`flat-timing-1`
+     - a231afd
+     - both
+     - flat timing
+     - -38.4 (estimate)
+     - -1,871
+     - -2.7 (FF)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - :doc:`scan-shift-1`
+     - a231afd
+     - both
+     - scan shift
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 29,112 scan flops
+     - n/a
    * - :doc:`function-1`
      - d0f4788
      - both

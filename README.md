@@ -10,43 +10,57 @@ SRAMs and eight copies of a hardened convolution tile, `dsv_tile`.
 
 ![Placed top level: eight tiles in two rows around the SRAM band](doc/images/dsv_top_place.png)
 
-**Status: not signed off.** The tile `dsv_tile` is routed, streamed to GDS
-and passed a whole `signoff run` (SIGNOFF PASS, run tile-route-2). The top
-level is placed at full size on the designed floorplan. Its clock tree,
-routing, GDS and full sign-off are open, and the mutant check at the top
-stands in `signoff/pending`.
+**Status: not signed off.** The tile `dsv_tile` passed a whole `signoff run`
+(SIGNOFF PASS, run tile-route-2). The top level is routed with no router
+violation, streamed to GDS with the eight tiles' layouts, and has its hand-off
+views. Its full `signoff run` has every check but routing and DRC done: setup
+at SS misses by 38.4 ps, hold at FF by 1.9 ps, 452 pins break the slew limit,
+and equiv, rtl and the mutant check have open items, each in
+`signoff/pending` with its figure. Routing and DRC of the top had not
+finished when this record was written. The RTL is frozen at commit 4bc24f6.
 
 ## Targets and measured results
 
-Figures at the top rest on the tile's abstract and Liberty views, so they are
-estimates. Run records are in `runs/`.
+Figures at the top rest on the tile's abstract and Liberty views and on the
+SRAMs' typical views, so they are estimates. Run records are in `runs/`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS | 941 ps, slack >= 0 | tile +25.4 ps routed (sign-off); top -12.2 ps placed, flow mode (estimate) | tile-route-2 (7f831eb), top-place-2 (c1b950d) |
-| Hold at SS and FF | slack >= 0 with 8 ps uncertainty | tile +11.7 ps at FF (sign-off); top not yet timed | tile-route-1 |
+| Core clock, setup at SS | 941 ps, slack >= 0 | tile +25.4 ps; top -38.4 ps routed (open), -6.6 ps at global route | tile-route-2 (7f831eb), top-route-1 (a231afd) |
+| Hold at SS and FF | slack >= 0 with 8 ps uncertainty | tile +11.7 ps at FF; top +11.1 ps at SS, -1.9 ps at FF (open) | tile-route-1, top-route-1 |
+| Slew | Liberty's 320 ps | tile met; top 452 pins over at SS, worst 547 ps (open) | top-route-1 |
 | Throughput | 256 cycles per segment | 256 (`bench_segment_cycles`) | function-1 (d0f4788) |
 | Tile cells | about 27,000 placed | 27,896 placed, 30,589 routed | tile-route-1 |
-| Top's own cells | about 18,000 placed | 42,492 placed (plan corrected) | top-place-2 |
-| Whole design | about 234,000 placed | 265,000 placed (+13%) | `make check-cells` |
-| SLVT share | at most 32% of cells | tile 11.8% routed, top 18.1% placed | `make check-cells` |
-| Tile utilization | 58% on the final database | 58.3% routed | tile-route-1 |
+| Top's own cells | about 42,000 placed (corrected from 18,000) | 42,469 placed, 47,810 routed | top-route-1 |
+| Whole design | about 234,000 placed | 292,522 routed (+25%, missed; about 15,600 tile hold buffers and 5,300 at the top) | `make check-cells-final` |
+| SLVT share | at most 32% of cells | tile 11.8%, top 16.6%, whole 12.6% | `make check-cells-final` |
+| Tile utilization | 58% on the final database | 58.3% routed | `make check-routed` |
 | Tile static IR drop | 1.0% (tile share of 3%) | 0.18% | tile-route-1 |
-| Top static IR drop | 2.0% (top share of 3%) | not measured by sign-off yet | |
-| Skew through the hierarchy | 100 ps | tile spread 47.7 ps at SS; across levels not measured yet | tile-route-1 |
-| Mutants | 85% of 30, 70% of 20 in control | tile 96.7% and 95%; top 83.3% (pending) and 100% | function-2 (7b2f0c3) |
-| Coverage | 90% of lines and branches | passed at both levels | function-2 |
-| Tile DRC and LVS | no class beyond a stock block's | passed | tile-route-1 |
+| Top static IR drop | 2.0% (top share of 3%) with the bump model | 0.74% VDD, 0.79% VSS at TT (sign-off, estimate on the SRAMs' stated power) | top-route-1 |
+| Skew through the hierarchy | 100 ps between registers that share a path | 46.3 ps at SS, 39.7 ps at FF (flat timing) | flat-timing-1 |
+| Insertion delay | balanced tiles and top | top registers 392.7 ps mean at SS, tiles' registers 374.7 to 393.2 ps mean | flat-timing-1 |
+| Scan | 16 chains through the tiles, lockup latches | 16 chains of 1,819 and 1,820 flops shift clean, 29,112 scan flops | scan-shift-1 |
+| Mutants | 85% of 30, 70% of 20 in control | tile 96.7% and 95%; top 83.3% (open) and 100% | function-2 (7b2f0c3) |
+| Coverage | 90% of lines and branches | passed at both levels, run in CI | function-2 |
+| DRC and LVS | no class beyond a stock block's | tile passed; top LVS passed, top DRC not finished (grid vias flagged by the AUX.2 rules on M6 to M8) | tile-route-1, top-route-1 |
+
+The die is 375.408 x 290.520 um (109,064 um2) and the tile 85.104 x 85.320 um
+(7,261 um2), the outline that 58% tile utilization gives.
 
 ## Layouts
 
-The top level (above) places tile `t` in column `t/2`, even tiles in the north
+The top level (above, after placement) places tile `t` in column `t/2`, even tiles in the north
 row mirrored so that their pins face the band. The band holds SRAM set A west
 of the centre strip, mirrored so that the pin edges face east, and set B east
 of it. The routed tile (below) has all its pins on its north edge and routes
 on M2 to M5 under M5 supply straps.
 
 ![Routed tile](doc/images/dsv_tile_routed.png)
+
+The routed top (below, M2 to M7) carries the band's wires across the SRAMs on
+M6. M8 and M9 hold the supply mesh under the bumps and are not drawn.
+
+![Routed top level](doc/images/dsv_top_routed.png)
 
 ## Layout of the repository
 
@@ -61,7 +75,7 @@ on M2 to M5 under M5 supply straps.
 | `flow/` | Tcl flow library (`common/`) and the scripts of each level |
 | `designs/` | `design.json` of each level |
 | `signoff/` | Sign-off configuration of each level, the specification's locked limits, open items |
-| `scripts/` | The project's own checks (floorplan and scan targets, placed cells and SLVT share, four-state reset) |
+| `scripts/` | The project's own checks (floorplan and scan targets, placed cells and SLVT share, four-state reset, scan shift, flat timing) and `signoff_all.sh` behind `make signoff` |
 | `doc/` | Specification (`interface.rst`), plan (`plan.rst`), design review (`design_review.rst`) |
 | `runs/` | Table of runs and a record of each run that decided something |
 
@@ -85,9 +99,21 @@ synthesized netlist.
 |---|---|
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make tile-place`, `make top-place` | each level through placement |
-| `make tile` | the tile to GDS and its hand-off views |
-| `make check-floorplan`, `make check-cells`, `make check-fourstate` | the project's own checks |
-| `make tile-signoff` | full sign-off of the tile |
+| `make tile`, `make top` | each level to GDS and its hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) |
+| `make top-eco` | repair of slew, setup and hold on the routed top (its detailed route does not converge yet, so it is not in the chain to GDS) |
+| `make tile-signoff`, `make top-signoff` | full sign-off of one level |
+| `make check-floorplan`, `make check-routed` | floorplan, utilization and scan targets of the placed and the routed tile |
+| `make check-cells`, `make check-cells-final` | placed cells by level and threshold voltage, SLVT share, whole-design count |
+| `make check-fourstate` | four-state reset simulation in Icarus |
+| `make check-scan`, `make check-scan-selftest` | scan shift through all 16 chains in Verilator, and the same with one link cut |
+| `make check-flat-timing` | flat timing of both netlists with each tile's SPEF, every mode at SS and FF, skew against 100 ps |
+| `make signoff` | both levels from RTL to GDS, both sign-off runs and every check above, timed in `build/signoff/summary.txt` |
+
+`make signoff` has not yet run to its end from a clean checkout: one attempt
+built and signed off the tile in 1,030 and 402 s and lost the top's detailed
+route to the memory limit while other runs shared the machine (run
+top-route-1). The top's detailed route alone needs about 24 GB, so run it
+with nothing else large beside it.
 
 `build/` holds every result. Stages rerun when the sha256 of their inputs
 changes, and `THREADS` (default 8) is pinned so that runs repeat exactly.
