@@ -282,7 +282,8 @@ Budgets
        18,000)
      - placed count, synthesis count under the locked ceiling
    * - Whole design
-     - about 265,000 placed cells (planning estimate 234,000)
+     - about 265,000 placed cells (planning estimate 234,000); 292,522 after
+       routing, most of the growth being hold buffers
      - project script on both final databases
    * - Tile utilization
      - 58%

@@ -113,12 +113,12 @@ estimates.
    * - :doc:`top-route-1`
      - a231afd
      - dsv_top
-     - GDS, full sign-off
+     - GDS, SIGNOFF FAIL (DRC)
      - -38.4 (estimate)
      - -1,913
      - -1.9 (FF)
      - 0
-     - see record
+     - 2 classes
      - 47,810
      - 109,064 die
    * - :doc:`flat-timing-1`

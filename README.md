@@ -13,11 +13,12 @@ SRAMs and eight copies of a hardened convolution tile, `dsv_tile`.
 **Status: not signed off.** The tile `dsv_tile` passed a whole `signoff run`
 (SIGNOFF PASS, run tile-route-2). The top level is routed with no router
 violation, streamed to GDS with the eight tiles' layouts, and has its hand-off
-views. Its full `signoff run` has every check but routing and DRC done: setup
+views. Its full `signoff run` ended in SIGNOFF FAIL on two DRC classes of the
+supply grid (M6.W.2 along the tile edges, V7.M7.EN.1 at the M7 straps). Setup
 at SS misses by 38.4 ps, hold at FF by 1.9 ps, 452 pins break the slew limit,
-and equiv, rtl and the mutant check have open items, each in
-`signoff/pending` with its figure. Routing and DRC of the top had not
-finished when this record was written. The RTL is frozen at commit 4bc24f6.
+and equiv, rtl and the mutant check have open items. Every miss, the two DRC
+classes included, stands in `signoff/pending` with its figure. The RTL is
+frozen at commit 4bc24f6.
 
 ## Targets and measured results
 
@@ -42,7 +43,7 @@ SRAMs' typical views, so they are estimates. Run records are in `runs/`.
 | Scan | 16 chains through the tiles, lockup latches | 16 chains of 1,819 and 1,820 flops shift clean, 29,112 scan flops | scan-shift-1 |
 | Mutants | 85% of 30, 70% of 20 in control | tile 96.7% and 95%; top 83.3% (open) and 100% | function-2 (7b2f0c3) |
 | Coverage | 90% of lines and branches | passed at both levels, run in CI | function-2 |
-| DRC and LVS | no class beyond a stock block's | tile passed; top LVS passed, top DRC not finished (grid vias flagged by the AUX.2 rules on M6 to M8) | tile-route-1, top-route-1 |
+| DRC and LVS | no class beyond a stock block's | tile passed; top LVS passed, top DRC failed on M6.W.2 (232) and V7.M7.EN.1 (27) in the grid (open) | tile-route-1, top-route-1 |
 
 The die is 375.408 x 290.520 um (109,064 um2) and the tile 85.104 x 85.320 um
 (7,261 um2), the outline that 58% tile utilization gives.
