@@ -45,6 +45,22 @@ read_slang {*}$slang_args {*}[dict get $design files]
 setattr -unset init
 hierarchy -check -top $top
 
+# Map register arrays to flops word by word, where the level asks for it
+# The generic passes widen the write ports of an array written row by row in
+# one loop, so that u_rasterizer.prepared_row_dose, 24 rows of 11 bits, came
+# out as three words of 88 bits, and its flop [1][0] held row 8, bit 0. The
+# flops then lose the RTL's names, which the comparison with the RTL pairs
+# by. Without widening, each flop keeps its row and bit.
+if {[info exists synth_word_registers] && $synth_word_registers} {
+  yosys proc
+  if {$synth_flat} {
+    flatten
+  }
+  opt_expr
+  opt_clean
+  memory -nowiden
+}
+
 # Run the generic passes
 if {$synth_flat} {
   synth -top $top -flatten -noabc

@@ -1,4 +1,8 @@
-# dsv_top timing and slew repair on the routed top
+# dsv_top repair on the routed top
+# Times the routed top on its extracted wires at SS and FF. A clean top goes
+# on unchanged as the final database; otherwise slew, setup and hold are
+# repaired, and every signal net is routed again in detail along its global
+# route.
 
 source flow/common/open.tcl
 source flow/common/report.tcl
@@ -9,22 +13,47 @@ set_thread_count 8
 # Repair margins
 set setup_margin_ps 5
 set hold_margin_ps 5
+set slew_margin_pct 10
 
-# Open the routed top before fill at SS and FF
+# Count the pins over the slew and capacitance limits
+proc limit_misses {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+proc format_drv {} {
+  return [format "limits        %d pins over slew, %d over capacitance" \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+# Open the routed top before fill at SS and FF, on the route stage's extraction
 set ::clock_tree_built 1
 flow_open droute {SS FF}
 set block [ord::get_db_block]
-
-# Time the routed wires at both corners
-# extract_parasitics alone annotates the corners unlike the route stage's
-# report, so the SPEF is read back for each corner.
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $build_dir/droute.spef
 foreach corner {ss ff} {
-  read_spef -corner $corner $build_dir/droute.spef
+  read_spef -corner $corner $build_dir/routed.spef
 }
 set before [format_slack {ss} {ss ff}]
-puts "eco: before repair\n$before"
+set before_drv [format_drv]
+puts "eco: before repair\n$before\n$before_drv"
+set clean [expr {[limit_misses] == 0 && [sta::worst_slack -max -corner ss] >= 0 \
+  && [sta::worst_slack -min -corner ss] >= 0 && [sta::worst_slack -min -corner ff] >= 0}]
+
+if {$clean} {
+  # Take the routed top on unchanged
+  file copy -force $build_dir/routed.odb $build_dir/final.odb
+  file copy -force $build_dir/routed.def $build_dir/final.def
+  file copy -force $build_dir/routed.spef $build_dir/final.spef
+  puts "eco: the routed top meets every limit, taken on unchanged"
+  write_report $build_dir/eco.rpt [join [list \
+    "design        $design" \
+    "stage         eco" \
+    "corners       SS [dict get $kit_corners SS] (setup, hold), FF [dict get $kit_corners FF] (hold), extracted parasitics" \
+    "routed top" \
+    $before \
+    $before_drv \
+    "repair        none needed, routed database taken on as final" \
+    [format "wall time     %.0f s" [flow_elapsed]]] \n]
+  exit
+}
 
 # Note every instance's master and place
 set placed {}
@@ -32,16 +61,15 @@ foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Repair slew, setup and hold on the global routes of the changed nets
+# Repair slew, setup and hold, with global routes for the changed nets
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin_pct
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin_ps
 detailed_placement
 
-# Take the wires off every net of a new, resized or moved instance
-# The router keeps a net's old wires, which no longer reach a moved pin.
+# Note the nets of every new, resized or moved instance
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -55,13 +83,25 @@ foreach inst [$block getInsts] {
     }
   }
 }
-dict for {name net} $touched {
+puts "eco: [dict size $touched] nets touched by the repair"
+global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.rpt
+
+# Take the wires off every signal net and keep the guides
+# With the wires of the touched nets alone taken off (commit a231afd), the
+# first round of detailed routing met the old wires of every other net
+# against the new cells and stood at 938,972 violations 30% into its first
+# round, so every net is routed again in detail along its global route.
+set unwired 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+    continue
+  }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+    incr unwired
   }
 }
-puts "eco: [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.rpt
+puts "eco: wires taken off $unwired nets"
 detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
 set route_time [flow_elapsed]
 flow_write eco_route
@@ -74,9 +114,9 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 connect_supplies
 check_placement
 
-# Write the repaired database and DEF before extraction
-flow_write eco
-write_def $build_dir/eco.def
+# Write the final database and DEF before extraction
+flow_write final
+write_def $build_dir/final.def
 
 # Count the router's remaining violations
 set violations 0
@@ -88,23 +128,26 @@ if {[file exists $build_dir/eco_drc.rpt]} {
 
 # Time the repaired top on extracted wires
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $build_dir/eco.spef
+write_spef $build_dir/final.spef
 foreach corner {ss ff} {
-  read_spef -corner $corner $build_dir/eco.spef
+  read_spef -corner $corner $build_dir/final.spef
 }
 write_report $build_dir/eco.rpt [join [list \
   "design        $design" \
   "stage         eco" \
   "corners       SS [dict get $kit_corners SS] (setup, hold), FF [dict get $kit_corners FF] (hold), extracted parasitics" \
   [format_cells $counts] \
-  "before repair" \
+  "routed top" \
   $before \
-  "after repair, margins $setup_margin_ps ps setup and $hold_margin_ps ps hold" \
+  $before_drv \
+  "after repair, margins $setup_margin_ps ps setup, $hold_margin_ps ps hold, $slew_margin_pct% slew" \
   [format_slack {ss} {ss ff}] \
+  [format_drv] \
   [format_clock clk] \
   [format_setup 10] \
-  "nets routed again [dict size $touched]" \
+  "nets touched [dict size $touched], nets routed again $unwired" \
   "router violations $violations" \
+  [format "detail route  %.0f s" $route_time] \
   [format "wall time     %.0f s" [flow_elapsed]]] \n]
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $build_dir/eco_paths.rpt
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $build_dir/eco_paths.rpt

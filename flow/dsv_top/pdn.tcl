@@ -43,8 +43,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # would reach the die's edge and run into the pins there.
 # Its halo is half of the rows' 1 um keep-out, so that the core straps in the
 # channels still reach the first rail beside a tile.
+# Each stack holds at most six rows of cuts. A full stack under a 1.6 um M8
+# strap leaves M6 and M7 pads 1.54 um tall, which breaks the deck's 640 nm
+# maximum width of M6 (M6.W.2), and its 21-row V7 array overhangs the 20-row
+# M7 pad (V7.M7.EN.1). Six rows at 78 nm take 0.42 um.
 define_pdn_grid -name tile -voltage_domains CORE -macro -cells dsv_tile -halo {0.5 0.5 0.5 0.5}
-add_pdn_connect -grid tile -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid tile -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 
 # Join the SRAM rails to the band straps
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters \

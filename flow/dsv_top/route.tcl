@@ -5,6 +5,12 @@ source flow/common/report.tcl
 source flow/common/timing.tcl
 source flow/dsv_top/setup.tcl
 
+# Format the counts of pins over the slew and capacitance limits
+proc format_drv {} {
+  return [format "limits        %d pins over slew, %d over capacitance" \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
 # Route with eight threads
 # The router's result depends on its thread count, which is pinned here.
 set_thread_count 8
@@ -27,9 +33,10 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 connect_supplies
 check_placement
 
-# Write the final database and DEF before extraction
-flow_write final
-write_def $build_dir/final.def
+# Write the routed database and DEF before extraction
+# The repair stage (eco.tcl) takes them on to the final database.
+flow_write routed
+write_def $build_dir/routed.def
 
 # Count the router's remaining violations
 set violations 0
@@ -41,9 +48,9 @@ if {[file exists $build_dir/route_drc.rpt]} {
 
 # Extract the routed wires and time both corners on them
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
+write_spef $build_dir/routed.spef
 foreach corner {ss ff} {
-  read_spef -corner $corner $build_dir/final.spef
+  read_spef -corner $corner $build_dir/routed.spef
 }
 
 # Report the routed top
@@ -53,6 +60,7 @@ write_report $build_dir/route.rpt [join [list \
   "corners       SS [dict get $kit_corners SS] (setup, hold), FF [dict get $kit_corners FF] (hold), extracted parasitics" \
   [format_cells $counts] \
   [format_slack {ss} {ss ff}] \
+  [format_drv] \
   [format_clock clk] \
   [format_setup 10] \
   "router violations $violations" \

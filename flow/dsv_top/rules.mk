@@ -71,22 +71,24 @@ $(TOP)/groute.odb: $(TOP)/groute.hash
 	@tail -n +3 $(TOP)/groute.rpt
 
 # Detailed routing, fill and extraction
-top-route: $(TOP)/final.odb
+top-route: $(TOP)/routed.odb
 
 $(TOP)/route.hash: FORCE $(TOP)/groute.odb flow/dsv_top/route.tcl $(TOP_SETUP) $(COMMON_OPENROAD) flow/common/timing.tcl
 	$(call hash_inputs,$(filter-out FORCE,$^))
 
-$(TOP)/final.odb $(TOP)/final.def $(TOP)/droute.odb &: $(TOP)/route.hash
+$(TOP)/routed.odb $(TOP)/routed.def $(TOP)/routed.spef $(TOP)/droute.odb &: $(TOP)/route.hash
 	$(call logged,$(TOP)/route.log,$(OPENROAD_RUN) flow/dsv_top/route.tcl)
 	@tail -n +3 $(TOP)/route.rpt
 
-# Repair of slew, setup and hold on the routed top, routed again in detail
-top-eco: $(TOP)/eco.odb
+# Repair of slew, setup and hold on the routed top, routed again in detail;
+# a clean routed top is taken on unchanged as the final database
+top-eco: $(TOP)/final.odb
 
-$(TOP)/eco.hash: FORCE $(TOP)/droute.odb flow/dsv_top/eco.tcl $(TOP_SETUP) $(COMMON_OPENROAD) flow/common/timing.tcl
+$(TOP)/eco.hash: FORCE $(TOP)/droute.odb $(TOP)/routed.odb $(TOP)/routed.def $(TOP)/routed.spef flow/dsv_top/eco.tcl \
+  $(TOP_SETUP) $(COMMON_OPENROAD) flow/common/timing.tcl
 	$(call hash_inputs,$(filter-out FORCE,$^))
 
-$(TOP)/eco.odb $(TOP)/eco.def &: $(TOP)/eco.hash
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.spef &: $(TOP)/eco.hash
 	$(call logged,$(TOP)/eco.log,$(OPENROAD_RUN) flow/dsv_top/eco.tcl)
 	@tail -n +3 $(TOP)/eco.rpt
 
@@ -127,7 +129,7 @@ $(TOP)/views/dsv_top.gds: $(TOP)/final.gds
 # Stage figures in one file
 $(TOP)/summary.txt: $(TOP)/synth.v $(TOP)/floorplan.odb $(TOP)/pdn.odb $(TOP)/place.odb $(TOP)/clock.odb \
   $(TOP)/groute.odb $(TOP)/final.odb $(TOP)/final.gds $(TOP)/views/dsv_top_ss.lib $(TOP)/views/dsv_top_ff.lib
-	@for report in synth floorplan pdn place clock groute route views/dsv_top_ss views/dsv_top_ff; do \
+	@for report in synth floorplan pdn place clock groute route eco views/dsv_top_ss views/dsv_top_ff; do \
 	  cat $(TOP)/$$report.rpt; echo; done > $@
 	@grep -h '^stream:' $(TOP)/finish.log >> $@
 	@echo "wrote $@"

@@ -9,6 +9,8 @@ set threads 4
 # The tile is hardened at its own level, so the top keeps it as a black box.
 set synth_flat 1
 set synth_blackboxes {dsv_tile}
+# Register arrays keep their rows' names (see flow/common/synth.tcl).
+set synth_word_registers 1
 set clock_period_ps 941
 
 # SRAM macros of the kit
