@@ -121,6 +121,17 @@ estimates.
      - 2 classes
      - 47,810
      - 109,064 die
+   * - :doc:`top-route-2`
+     - 4d1a6f6
+     - dsv_top
+     - GDS, sign-off stopped before drc (FAIL on a stale pending row)
+     - -4.4 (estimate)
+     - -4.4
+     - +5.8 (FF)
+     - 0
+     - pass (routed, before repair)
+     - 49,160
+     - 109,064 die
    * - :doc:`flat-timing-1`
      - a231afd
      - both

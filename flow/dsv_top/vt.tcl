@@ -1,0 +1,161 @@
+# dsv_top threshold-voltage swap on the final routed top
+# Swaps LVT cells on the paths that still miss setup, and the drivers of pins
+# over the slew limit, for their SLVT twins. The two flavors share their
+# outline and pins, so the wires stay as they are and the extraction holds.
+# Flops, clock gates, latches and the clock tree keep their cells.
+
+source flow/common/open.tcl
+source flow/common/report.tcl
+source flow/common/timing.tcl
+source flow/dsv_top/setup.tcl
+set_thread_count 8
+
+# Stop when setup has this much slack, or after this many rounds
+set setup_target_ps 3.0
+set max_rounds 30
+
+proc format_drv {} {
+  return [format "limits        %d pins over slew, %d over capacitance" \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+# Open the final routed top on its extraction at SS and FF
+set ::clock_tree_built 1
+flow_open final {SS FF}
+foreach corner {ss ff} {
+  read_spef -corner $corner $build_dir/final.spef
+}
+set before [format_slack {ss} {ss ff}]
+set before_drv [format_drv]
+puts "vt: before\n$before\n$before_drv"
+
+# Return the SLVT twin of an LVT combinational cell, or nothing
+proc slvt_twin {inst} {
+  set cell [get_property $inst ref_name]
+  if {![regexp {^(.*)_ASAP7_75t_L$} $cell -> base]} {
+    return ""
+  }
+  set lib_cell [lindex [get_lib_cells -quiet */$cell] 0]
+  if {$lib_cell eq "" || [regexp {^(DFF|SDF|DLL|DHL|DLH|ICG|ASYNC)} $base]} {
+    return ""
+  }
+  foreach pin [get_pins -quiet -of_objects $inst -filter "direction==output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && [regexp {^(clk|clknet|sram_clock)} [get_full_name $net]]} {
+      return ""
+    }
+  }
+  set twin [lindex [get_lib_cells -quiet */${base}_ASAP7_75t_SL] 0]
+  if {$twin eq ""} {
+    return ""
+  }
+  return [get_name $twin]
+}
+
+# Swap one instance, once
+set swapped {}
+proc swap_to_slvt {inst} {
+  global swapped
+  set name [get_full_name $inst]
+  if {[dict exists $swapped $name]} {
+    return 0
+  }
+  set twin [slvt_twin $inst]
+  if {$twin eq ""} {
+    return 0
+  }
+  set from [get_property $inst ref_name]
+  replace_cell $inst $twin
+  dict set swapped $name "$from -> $twin"
+  return 1
+}
+
+# Setup: swap the cells of each failing path, worst first
+set rounds 0
+while {$rounds < $max_rounds && [sta::worst_slack -max -corner ss] < $setup_target_ps} {
+  incr rounds
+  set changed 0
+  foreach path_end [find_timing_paths -path_delay max -corner ss -group_path_count 20 -endpoint_path_count 1 \
+      -slack_max $setup_target_ps] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set inst [lindex [get_cells -of_objects $pin] 0]
+      if {[get_property $pin direction] eq "output" && [swap_to_slvt $inst]} {
+        incr changed
+        break
+      }
+    }
+  }
+  puts "vt: setup round $rounds, $changed cells swapped, WNS [format %.1f [sta::worst_slack -max -corner ss]] ps"
+  if {$changed == 0} {
+    break
+  }
+}
+
+# Slew: swap the driver of each pin over the limit, read from the limit report
+set slew_swaps 0
+set slew_report $build_dir/vt_slew.rpt
+report_check_types -max_slew -violators > $slew_report
+set channel [open $slew_report]
+set slew_lines [split [read $channel] \n]
+close $channel
+foreach line $slew_lines {
+  if {![string match "*VIOLATED*" $line]} {
+    continue
+  }
+  set pin [get_pins -quiet [lindex $line 0]]
+  if {$pin eq ""} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+    if {[swap_to_slvt [get_cells -of_objects $driver]]} {
+      incr slew_swaps
+    }
+  }
+}
+puts "vt: $slew_swaps drivers swapped for slew"
+
+# Write the swapped top
+flow_write vt
+write_def $build_dir/vt.def
+
+# Count the cells, fill and taps aside
+set cells 0
+set slvt 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+    continue
+  }
+  incr cells
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
+  }
+}
+set lines {}
+dict for {name change} $swapped {
+  lappend lines "  $name $change"
+}
+write_report $build_dir/vt.rpt [join [list \
+  "design        $design" \
+  "stage         vt" \
+  "corners       SS [dict get $kit_corners SS] (setup, hold), FF [dict get $kit_corners FF] (hold), extracted parasitics of the final top" \
+  [format "cells         %d, fill and taps aside" $cells] \
+  [format "SLVT cells    %d (%.1f%%)" $slvt [expr {100.0 * $slvt / $cells}]] \
+  "before" \
+  $before \
+  $before_drv \
+  "after [dict size $swapped] swaps from LVT to SLVT" \
+  [format_slack {ss} {ss ff}] \
+  [format_drv] \
+  "swapped cells" \
+  {*}$lines \
+  [format_setup 10] \
+  [format "wall time     %.0f s" [flow_elapsed]]] \n]

@@ -12,13 +12,15 @@ SRAMs and eight copies of a hardened convolution tile, `dsv_tile`.
 
 **Status: not signed off.** The tile `dsv_tile` passed a whole `signoff run`
 (SIGNOFF PASS, run tile-route-2). The top level is routed with no router
-violation, streamed to GDS with the eight tiles' layouts, and has its hand-off
-views. Its full `signoff run` ended in SIGNOFF FAIL on two DRC classes of the
-supply grid (M6.W.2 along the tile edges, V7.M7.EN.1 at the M7 straps). Setup
-at SS misses by 38.4 ps, hold at FF by 1.9 ps, 452 pins break the slew limit,
-and equiv, rtl and the mutant check have open items. Every miss, the two DRC
-classes included, stands in `signoff/pending` with its figure. The RTL is
-frozen at commit 4bc24f6.
+violation, repaired on its routed database, streamed to GDS with the eight
+tiles' layouts, and has its hand-off views (run top-route-2). Setup at SS
+misses by 4.4 ps on one endpoint and one pin is 1.2 ps over the slew limit;
+hold passes. The two grid DRC classes of the first route are gone (drc PASS
+on the routed database). equiv, rtl and the mutant check have open items,
+and the last full `signoff run` was stopped before drc to remove a pending
+row that no longer failed; a new full run has not finished. Every miss
+stands in `signoff/pending` with its figure. The RTL is frozen at commit
+4bc24f6.
 
 ## Targets and measured results
 
@@ -27,23 +29,23 @@ SRAMs' typical views, so they are estimates. Run records are in `runs/`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS | 941 ps, slack >= 0 | tile +25.4 ps; top -38.4 ps routed (open), -6.6 ps at global route | tile-route-2 (7f831eb), top-route-1 (a231afd) |
-| Hold at SS and FF | slack >= 0 with 8 ps uncertainty | tile +11.7 ps at FF; top +11.1 ps at SS, -1.9 ps at FF (open) | tile-route-1, top-route-1 |
-| Slew | Liberty's 320 ps | tile met; top 452 pins over at SS, worst 547 ps (open) | top-route-1 |
+| Core clock, setup at SS | 941 ps, slack >= 0 | tile +25.4 ps; top -4.4 ps, 1 endpoint (open; -29.0 ps routed, -10.7 ps after repair) | tile-route-2 (7f831eb), top-route-2 (4d1a6f6 and the next commit) |
+| Hold at SS and FF | slack >= 0 with 8 ps uncertainty | tile +11.7 ps at FF; top +22.8 ps at SS, +5.8 ps at FF (sign-off passed), +1.2 ps at FF flat | tile-route-1, top-route-2 |
+| Slew | Liberty's 320 ps | tile met; top 1 pin over at SS, 321.2 ps (open; 452 pins in top-route-1) | top-route-2 |
 | Throughput | 256 cycles per segment | 256 (`bench_segment_cycles`) | function-1 (d0f4788) |
 | Tile cells | about 27,000 placed | 27,896 placed, 30,589 routed | tile-route-1 |
-| Top's own cells | about 42,000 placed (corrected from 18,000) | 42,469 placed, 47,810 routed | top-route-1 |
-| Whole design | about 234,000 placed | 292,522 routed (+25%, missed; about 15,600 tile hold buffers and 5,300 at the top) | `make check-cells-final` |
-| SLVT share | at most 32% of cells | tile 11.8%, top 16.6%, whole 12.6% | `make check-cells-final` |
+| Top's own cells | about 42,000 placed (corrected from 18,000) | 43,041 placed, 49,160 routed (+17.0%, outside the 15% band) | top-route-2 |
+| Whole design | about 234,000 placed | 293,872 routed (+25.6%, missed; about 15,600 of them tile hold buffers) | `make check-cells-final`, top-route-2 |
+| SLVT share | at most 32% of cells | tile 11.8%, top 15.8%, whole 12.5% | `make check-cells-final`, top-route-2 |
 | Tile utilization | 58% on the final database | 58.3% routed | `make check-routed` |
 | Tile static IR drop | 1.0% (tile share of 3%) | 0.18% | tile-route-1 |
-| Top static IR drop | 2.0% (top share of 3%) with the bump model | 0.74% VDD, 0.79% VSS at TT (sign-off, estimate on the SRAMs' stated power) | top-route-1 |
-| Skew through the hierarchy | 100 ps between registers that share a path | 46.3 ps at SS, 39.7 ps at FF (flat timing) | flat-timing-1 |
-| Insertion delay | balanced tiles and top | top registers 392.7 ps mean at SS, tiles' registers 374.7 to 393.2 ps mean | flat-timing-1 |
-| Scan | 16 chains through the tiles, lockup latches | 16 chains of 1,819 and 1,820 flops shift clean, 29,112 scan flops | scan-shift-1 |
+| Top static IR drop | 2.0% (top share of 3%) with the bump model | ir passed in top-route-2 (stacks of six cut rows); 0.74% VDD, 0.79% VSS at TT in top-route-1 (estimates on the SRAMs' stated power) | top-route-1, top-route-2 |
+| Skew through the hierarchy | 100 ps between registers that share a path | 53.1 ps at SS, 32.3 ps at FF (flat timing) | top-route-2 |
+| Insertion delay | balanced tiles and top | top registers 400.9 ps mean at SS, SRAMs 420.3 ps, tiles' registers 377.9 to 394.8 ps mean | top-route-2 |
+| Scan | 16 chains through the tiles, lockup latches | 16 chains of 1,819 and 1,820 flops shift clean, 29,107 scan flops | top-route-2 (self-test: scan-shift-1) |
 | Mutants | 85% of 30, 70% of 20 in control | tile 96.7% and 95%; top 83.3% (open) and 100% | function-2 (7b2f0c3) |
 | Coverage | 90% of lines and branches | passed at both levels, run in CI | function-2 |
-| DRC and LVS | no class beyond a stock block's | tile passed; top LVS passed, top DRC failed on M6.W.2 (232) and V7.M7.EN.1 (27) in the grid (open) | tile-route-1, top-route-1 |
+| DRC and LVS | no class beyond a stock block's | tile passed; top LVS passed, top DRC passed on the routed database before repair (`--only drc`); the grid classes of top-route-1 are gone | tile-route-1, top-route-2 |
 
 The die is 375.408 x 290.520 um (109,064 um2) and the tile 85.104 x 85.320 um
 (7,261 um2), the outline that 58% tile utilization gives.
@@ -101,7 +103,7 @@ synthesized netlist.
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make tile-place`, `make top-place` | each level through placement |
 | `make tile`, `make top` | each level to GDS and its hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) |
-| `make top-eco` | repair of slew, setup and hold on the routed top (its detailed route does not converge yet, so it is not in the chain to GDS) |
+| `make top-eco`, `make top-vt` | repair of slew, setup and hold on the routed top, every net routed again in detail (a clean routed top goes on unchanged); then LVT-to-SLVT swaps on what still misses, wires unchanged. Both are in the chain to GDS |
 | `make tile-signoff`, `make top-signoff` | full sign-off of one level |
 | `make check-floorplan`, `make check-routed` | floorplan, utilization and scan targets of the placed and the routed tile |
 | `make check-cells`, `make check-cells-final` | placed cells by level and threshold voltage, SLVT share, whole-design count |
