@@ -124,12 +124,12 @@ estimates.
    * - :doc:`top-route-2`
      - 4d1a6f6
      - dsv_top
-     - GDS, sign-off stopped before drc (FAIL on a stale pending row)
+     - GDS, SIGNOFF OPEN
      - -4.4 (estimate)
      - -4.4
      - +5.8 (FF)
      - 0
-     - pass (routed, before repair)
+     - pass
      - 49,160
      - 109,064 die
    * - :doc:`flat-timing-1`

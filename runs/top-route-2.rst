@@ -149,8 +149,23 @@ routed database before the repair stage, streamed by ``stream.py``): PASS in
 2,759 s on 228 windows, with neither grid class left. The repair stage
 changes signal wires only, and the full run below judges the final GDS.
 
-The full run with the corrected pending list was started on the same
-database; its result is not part of this record.
+The full run with the corrected pending list (``-j 12 --record``, 2,098 s,
+with CI beside it) ended in SIGNOFF OPEN:
+
+.. code-block:: text
+
+   SIGNOFF OPEN dsv_top (not signed off): 25 passed; open: mutants, equiv, rtl, slack, electrical
+   PASS  drc          3 of 3 items passed, 1736 s (228 of 1,140 windows)
+   PASS  ir           drop/VDD 0.89571 % (at most 2), drop/VSS 0.93771 % (at most 2)
+   OPEN  slack        53 of 54 items passed: setup/func/SS -0.00439 ns, 1 of 15612 endpoints
+   OPEN  electrical   16 of 19 items passed: 1 pin over slew, 0.3212 ns
+   figures: power_mw=112.603 setup_slack_ns=-0.00439 hold_slack_ns=0.004728 wire_length_um=702288
+
+Routing, LVS, grid, gatesim, power, macros, clocks, sdc and the rest passed.
+The static drop rose from 0.74% and 0.79% to 0.90% and 0.94% with six cut
+rows in each tile stack, within the top's 2.0%. Figures on the SRAMs rest on
+their typical views and stated power, so they are estimates. The top's row
+of runs/signoff.csv is from this run.
 
 Own checks
 ----------

@@ -13,14 +13,11 @@ SRAMs and eight copies of a hardened convolution tile, `dsv_tile`.
 **Status: not signed off.** The tile `dsv_tile` passed a whole `signoff run`
 (SIGNOFF PASS, run tile-route-2). The top level is routed with no router
 violation, repaired on its routed database, streamed to GDS with the eight
-tiles' layouts, and has its hand-off views (run top-route-2). Setup at SS
-misses by 4.4 ps on one endpoint and one pin is 1.2 ps over the slew limit;
-hold passes. The two grid DRC classes of the first route are gone (drc PASS
-on the routed database). equiv, rtl and the mutant check have open items,
-and the last full `signoff run` was stopped before drc to remove a pending
-row that no longer failed; a new full run has not finished. Every miss
-stands in `signoff/pending` with its figure. The RTL is frozen at commit
-4bc24f6.
+tiles' layouts, and has its hand-off views. Its full `signoff run` ends in
+SIGNOFF OPEN (run top-route-2): setup at SS misses by 4.4 ps on one endpoint,
+one pin is 1.2 ps over the slew limit, and equiv, rtl and the mutant check
+have open items; DRC, LVS, IR and hold pass. Every miss stands in
+`signoff/pending` with its figure. The RTL is frozen at commit 4bc24f6.
 
 ## Targets and measured results
 
@@ -39,13 +36,13 @@ SRAMs' typical views, so they are estimates. Run records are in `runs/`.
 | SLVT share | at most 32% of cells | tile 11.8%, top 15.8%, whole 12.5% | `make check-cells-final`, top-route-2 |
 | Tile utilization | 58% on the final database | 58.3% routed | `make check-routed` |
 | Tile static IR drop | 1.0% (tile share of 3%) | 0.18% | tile-route-1 |
-| Top static IR drop | 2.0% (top share of 3%) with the bump model | ir passed in top-route-2 (stacks of six cut rows); 0.74% VDD, 0.79% VSS at TT in top-route-1 (estimates on the SRAMs' stated power) | top-route-1, top-route-2 |
+| Top static IR drop | 2.0% (top share of 3%) with the bump model | 0.90% VDD, 0.94% VSS at TT (sign-off, estimate on the SRAMs' stated power) | top-route-2 |
 | Skew through the hierarchy | 100 ps between registers that share a path | 53.1 ps at SS, 32.3 ps at FF (flat timing) | top-route-2 |
 | Insertion delay | balanced tiles and top | top registers 400.9 ps mean at SS, SRAMs 420.3 ps, tiles' registers 377.9 to 394.8 ps mean | top-route-2 |
 | Scan | 16 chains through the tiles, lockup latches | 16 chains of 1,819 and 1,820 flops shift clean, 29,107 scan flops | top-route-2 (self-test: scan-shift-1) |
 | Mutants | 85% of 30, 70% of 20 in control | tile 96.7% and 95%; top 83.3% (open) and 100% | function-2 (7b2f0c3) |
 | Coverage | 90% of lines and branches | passed at both levels, run in CI | function-2 |
-| DRC and LVS | no class beyond a stock block's | tile passed; top LVS passed, top DRC passed on the routed database before repair (`--only drc`); the grid classes of top-route-1 are gone | tile-route-1, top-route-2 |
+| DRC and LVS | no class beyond a stock block's | tile passed; top LVS and DRC passed; the grid classes of top-route-1 are gone | tile-route-1, top-route-2 |
 
 The die is 375.408 x 290.520 um (109,064 um2) and the tile 85.104 x 85.320 um
 (7,261 um2), the outline that 58% tile utilization gives.
