@@ -2,7 +2,10 @@
 # Swaps LVT cells on the paths that still miss setup, and the drivers of pins
 # over the slew limit, for their SLVT twins. The two flavors share their
 # outline and pins, so the wires stay as they are and the extraction holds.
-# Flops, clock gates, latches and the clock tree keep their cells.
+# Flops, clock gates, latches and the clock tree keep their cells, except
+# the SRAMs' own clock buffers (sram_clock_N, see clock.tcl), which may go to
+# SLVT to clock an SRAM earlier where its read paths miss setup and its write
+# paths have the slack to give (useful skew).
 
 source flow/common/open.tcl
 source flow/common/report.tcl
@@ -68,6 +71,57 @@ proc swap_to_slvt {inst} {
   replace_cell $inst $twin
   dict set swapped $name "$from -> $twin"
   return 1
+}
+
+# Worst setup slack at SS of the paths that an SRAM launches and captures
+proc sram_slacks {sram} {
+  set launch 1e30
+  foreach path_end [find_timing_paths -path_delay max -corner ss -group_path_count 1 \
+      -from [get_pins $sram/clk]] {
+    set launch [get_property $path_end slack]
+  }
+  set capture 1e30
+  foreach path_end [find_timing_paths -path_delay max -corner ss -group_path_count 1 \
+      -to [get_pins -filter "direction==input" $sram/*]] {
+    set capture [get_property $path_end slack]
+  }
+  return [list $launch $capture]
+}
+
+# Useful skew: an SRAM whose read paths miss the target while its write paths
+# have more slack gets its clock buffer in SLVT, which clocks it earlier. The
+# swap stays only if the worse of the two slacks improves and hold at FF does
+# not get worse.
+set skewed {}
+foreach buffer [get_cells -quiet sram_clock_*] {
+  set sram [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]] \
+    -filter "direction==input"]]
+  if {[llength $sram] != 1 || ![string match fakeram* [get_property $sram ref_name]]} {
+    error "vt: [get_full_name $buffer] does not drive one SRAM clock pin"
+  }
+  set sram [get_full_name $sram]
+  lassign [sram_slacks $sram] launch capture
+  if {$launch >= $setup_target_ps || $capture <= $launch} {
+    continue
+  }
+  set cell [get_property $buffer ref_name]
+  if {![regexp {^(.*)_ASAP7_75t_L$} $cell -> base]} {
+    continue
+  }
+  set hold_before [sta::worst_slack -min -corner ff]
+  replace_cell $buffer ${base}_ASAP7_75t_SL
+  lassign [sram_slacks $sram] launch_after capture_after
+  set hold_after [sta::worst_slack -min -corner ff]
+  set verdict kept
+  if {min($launch_after, $capture_after) <= min($launch, $capture) || $hold_after < $hold_before} {
+    replace_cell $buffer $cell
+    set verdict "taken back"
+  } else {
+    dict set swapped [get_full_name $buffer] "$cell -> ${base}_ASAP7_75t_SL"
+  }
+  lappend skewed [format "  %s (%s): read paths %.1f -> %.1f ps, write paths %.1f -> %.1f ps, %s" \
+    [get_full_name $buffer] $sram $launch $launch_after $capture $capture_after $verdict]
+  puts "vt: [lindex $skewed end]"
 }
 
 # Setup: swap the cells of each failing path, worst first
@@ -155,6 +209,8 @@ write_report $build_dir/vt.rpt [join [list \
   "after [dict size $swapped] swaps from LVT to SLVT" \
   [format_slack {ss} {ss ff}] \
   [format_drv] \
+  "SRAM clock buffers tried in SLVT" \
+  {*}[expr {[llength $skewed] ? $skewed : [list "  none"]}] \
   "swapped cells" \
   {*}$lines \
   [format_setup 10] \

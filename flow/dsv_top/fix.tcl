@@ -1,0 +1,216 @@
+# dsv_top slew fix on the routed top
+# Takes the top after the threshold-voltage stage and, for each input pin
+# still over the slew limit at SS on the extracted wires, puts a buffer
+# halfway along the wire from its driver and routes the changed nets again
+# in detail. Every other cell is locked while the buffer is legalized, and
+# only the wires of the changed nets are taken off, so the rest of the
+# routing stands. A top without such pins goes on unchanged.
+
+source flow/common/open.tcl
+source flow/common/report.tcl
+source flow/common/timing.tcl
+source flow/dsv_top/setup.tcl
+set_thread_count 8
+
+# Buffer put on each net whose load is over the limit
+set fix_buffer BUFx4f_ASAP7_75t_L
+
+proc format_drv {} {
+  return [format "limits        %d pins over slew, %d over capacitance" \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+# Pins over the slew limit at SS, read from the limit report
+proc slew_violators {report} {
+  report_check_types -max_slew -violators > $report
+  set channel [open $report]
+  set lines [split [read $channel] \n]
+  close $channel
+  set pins {}
+  foreach line $lines {
+    if {![string match "*VIOLATED*" $line]} {
+      continue
+    }
+    set pin [get_pins -quiet [lindex $line 0]]
+    if {$pin eq ""} {
+      error "fix: no pin [lindex $line 0] from the slew report"
+    }
+    lappend pins $pin
+  }
+  if {[llength $pins] != [sta::max_slew_violation_count]} {
+    error "fix: [llength $pins] pins read from the slew report, [sta::max_slew_violation_count] counted"
+  }
+  return $pins
+}
+
+# Place of an instance pin in database units, by its full name
+proc pin_location {block name} {
+  set slash [string last / $name]
+  set inst_name [string range $name 0 [expr {$slash - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    # The database keeps the brackets of a flat name escaped
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "fix: no instance for pin $name"
+  }
+  set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL"} {
+    error "fix: no pin $name"
+  }
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    error "fix: pin $name has no shape"
+  }
+  return [list $x $y]
+}
+
+# Open the top after the threshold-voltage stage on the final extraction
+# The swaps there kept every outline and pin, so the extraction holds.
+set ::clock_tree_built 1
+flow_open vt {SS FF}
+set block [ord::get_db_block]
+foreach corner {ss ff} {
+  read_spef -corner $corner $build_dir/final.spef
+}
+set before [format_slack {ss} {ss ff}]
+set before_drv [format_drv]
+puts "fix: before\n$before\n$before_drv"
+set violators [slew_violators $build_dir/fix_slew_before.rpt]
+
+if {![llength $violators]} {
+  file copy -force $build_dir/vt.odb $build_dir/fix.odb
+  file copy -force $build_dir/vt.def $build_dir/fix.def
+  file copy -force $build_dir/final.spef $build_dir/fix.spef
+  puts "fix: no pin over the slew limit, the top is taken on unchanged"
+  write_report $build_dir/fix.rpt [join [list \
+    "design        $design" \
+    "stage         fix" \
+    "corners       SS [dict get $kit_corners SS] (setup, hold), FF [dict get $kit_corners FF] (hold), extracted parasitics" \
+    $before \
+    $before_drv \
+    "buffers       none needed, the threshold-voltage stage's top taken on" \
+    [format "wall time     %.0f s" [flow_elapsed]]] \n]
+  exit
+}
+
+# Take the fill out and start an incremental global route
+remove_fillers
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_route -start_incremental
+
+# Put a buffer halfway between each violator and its net's driver
+set inserted {}
+set touched {}
+set index 0
+foreach pin $violators {
+  set name [get_full_name $pin]
+  if {[get_property $pin direction] ne "input"} {
+    error "fix: $name is over the slew limit but is not an input pin"
+  }
+  set net [get_nets -of_objects $pin]
+  set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if {[llength $drivers] != 1} {
+    error "fix: the net of $name has [llength $drivers] drivers"
+  }
+  set net_name [get_full_name $net]
+  lassign [pin_location $block [get_full_name $drivers]] x0 y0
+  lassign [pin_location $block $name] x1 y1
+  set x [expr {($x0 + $x1) / 2.0 / [$block getDbUnitsPerMicron]}]
+  set y [expr {($y0 + $y1) / 2.0 / [$block getDbUnitsPerMicron]}]
+  set buffer_name "slew_fix_$index"
+  insert_buffer -buffer_cell $fix_buffer -net $net_name -load_pins [list $name] \
+    -location [list $x $y] -buffer_name $buffer_name -net_name ${buffer_name}_out
+  incr index
+  dict set touched $net_name 1
+  lappend inserted [format "  %-36s %s on %s, at (%.1f, %.1f) um, halfway from %s" \
+    $name $buffer_name $net_name $x $y [get_full_name $drivers]]
+  puts "fix: [lindex $inserted end]"
+}
+
+# Legalize the new buffers with every other cell locked
+set unlocked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match slew_fix_* [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend unlocked $inst
+  }
+}
+detailed_placement
+foreach inst $unlocked {
+  $inst setPlacementStatus PLACED
+}
+foreach inst [$block getInsts] {
+  if {[string match slew_fix_* [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+}
+
+# Take the wires off the changed nets and route them again
+set unwired 0
+foreach net_name [dict keys $touched] {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    error "fix: net $net_name not found"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr unwired
+  }
+}
+puts "fix: [dict size $touched] nets changed, wires taken off $unwired"
+global_route -end_incremental -congestion_report_file $build_dir/congestion_fix.rpt
+detailed_route -output_drc $build_dir/fix_drc.rpt -verbose 1
+set route_time [flow_elapsed]
+
+# Count the cells before fill, then fill every row, keeping the taps
+set counts [count_cells]
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+connect_supplies
+check_placement
+
+# Write the fixed database and DEF before extraction
+flow_write fix
+write_def $build_dir/fix.def
+
+# Count the router's remaining violations
+set violations 0
+if {[file exists $build_dir/fix_drc.rpt]} {
+  set channel [open $build_dir/fix_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
+}
+
+# Time the fixed top on extracted wires
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $build_dir/fix.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $build_dir/fix.spef
+}
+set after_violators [slew_violators $build_dir/fix_slew_after.rpt]
+write_report $build_dir/fix.rpt [join [list \
+  "design        $design" \
+  "stage         fix" \
+  "corners       SS [dict get $kit_corners SS] (setup, hold), FF [dict get $kit_corners FF] (hold), extracted parasitics" \
+  [format_cells $counts] \
+  "before" \
+  $before \
+  $before_drv \
+  "buffers put in, $fix_buffer" \
+  {*}$inserted \
+  "after, extracted again" \
+  [format_slack {ss} {ss ff}] \
+  [format_drv] \
+  [format_setup 10] \
+  "nets routed again $unwired" \
+  "router violations $violations" \
+  [format "detail route  %.0f s" $route_time] \
+  [format "wall time     %.0f s" [flow_elapsed]]] \n]
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $build_dir/fix_paths.rpt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $build_dir/fix_paths.rpt
