@@ -132,6 +132,17 @@ estimates.
      - pass
      - 49,160
      - 109,064 die
+   * - :doc:`top-closure-1`
+     - 9eacfe7
+     - dsv_top
+     - GDS, SIGNOFF OPEN
+     - +1.0 (estimate)
+     - 0
+     - +4.9 (FF)
+     - 0
+     - pass
+     - 49,161
+     - 109,064 die
    * - :doc:`flat-timing-1`
      - a231afd
      - both

@@ -14,10 +14,12 @@ SRAMs and eight copies of a hardened convolution tile, `dsv_tile`.
 (SIGNOFF PASS, run tile-route-2). The top level is routed with no router
 violation, repaired on its routed database, streamed to GDS with the eight
 tiles' layouts, and has its hand-off views. Its full `signoff run` ends in
-SIGNOFF OPEN (run top-route-2): setup at SS misses by 4.4 ps on one endpoint,
-one pin is 1.2 ps over the slew limit, and equiv, rtl and the mutant check
-have open items; DRC, LVS, IR and hold pass. Every miss stands in
-`signoff/pending` with its figure. The RTL is frozen at commit 4bc24f6.
+SIGNOFF OPEN (run top-closure-1): setup at SS passes by 1.0 ps, hold by
+4.9 ps, no pin is over the slew limit, and DRC, LVS and IR pass; equiv and
+rtl keep the 16 tile `scan_in` pins (a tool row) and 48 undecided
+registers, and the mutant check catches 25 of 30 against 85%. Every miss
+stands in `signoff/pending` with its figure. The RTL is frozen at commit
+4bc24f6.
 
 ## Targets and measured results
 
@@ -26,23 +28,23 @@ SRAMs' typical views, so they are estimates. Run records are in `runs/`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS | 941 ps, slack >= 0 | tile +25.4 ps; top -4.4 ps, 1 endpoint (open; -29.0 ps routed, -10.7 ps after repair) | tile-route-2 (7f831eb), top-route-2 (4d1a6f6 and the next commit) |
-| Hold at SS and FF | slack >= 0 with 8 ps uncertainty | tile +11.7 ps at FF; top +22.8 ps at SS, +5.8 ps at FF (sign-off passed), +1.2 ps at FF flat | tile-route-1, top-route-2 |
-| Slew | Liberty's 320 ps | tile met; top 1 pin over at SS, 321.2 ps (open; 452 pins in top-route-1) | top-route-2 |
+| Core clock, setup at SS | 941 ps, slack >= 0 | tile +25.4 ps; top +1.0 ps (-29.0 ps routed, -10.7 ps after repair, -4.4 ps after the LVT-to-SLVT swaps, +3.1 ps with set A's halo SRAM clocked 8.9 ps earlier, +1.0 ps after the slew fix's route) | tile-route-2 (7f831eb), top-closure-1 (9eacfe7) |
+| Hold at SS and FF | slack >= 0 with 8 ps uncertainty | tile +11.7 ps at FF; top +23.1 ps at SS, +5.7 ps at FF (sign-off +4.9 ps), +0.4 ps at FF flat (input port `shot_data[4]`) | tile-route-1, top-closure-1 |
+| Slew | Liberty's 320 ps | tile met; top met (452 pins over in top-route-1, 1 in top-route-2, buffered by the fix stage) | top-closure-1 |
 | Throughput | 256 cycles per segment | 256 (`bench_segment_cycles`) | function-1 (d0f4788) |
 | Tile cells | about 27,000 placed | 27,896 placed, 30,589 routed | tile-route-1 |
-| Top's own cells | about 42,000 placed (corrected from 18,000) | 43,041 placed, 49,160 routed (+17.0%, outside the 15% band) | top-route-2 |
-| Whole design | about 234,000 placed | 293,872 routed (+25.6%, missed; about 15,600 of them tile hold buffers) | `make check-cells-final`, top-route-2 |
-| SLVT share | at most 32% of cells | tile 11.8%, top 15.8%, whole 12.5% | `make check-cells-final`, top-route-2 |
+| Top's own cells | about 42,000 placed (corrected from 18,000) | 43,041 placed, 49,161 routed (+17.1%, outside the 15% band) | top-closure-1 |
+| Whole design | about 234,000 placed | 293,873 routed (+25.6%, missed; about 15,600 of them tile hold buffers) | `make check-cells-final`, top-closure-1 |
+| SLVT share | at most 32% of cells | tile 11.8%, top 15.8%, whole 12.5% | `make check-cells-final`, top-closure-1 |
 | Tile utilization | 58% on the final database | 58.3% routed | `make check-routed` |
 | Tile static IR drop | 1.0% (tile share of 3%) | 0.18% | tile-route-1 |
-| Top static IR drop | 2.0% (top share of 3%) with the bump model | 0.90% VDD, 0.94% VSS at TT (sign-off, estimate on the SRAMs' stated power) | top-route-2 |
-| Skew through the hierarchy | 100 ps between registers that share a path | 53.1 ps at SS, 32.3 ps at FF (flat timing) | top-route-2 |
-| Insertion delay | balanced tiles and top | top registers 400.9 ps mean at SS, SRAMs 420.3 ps, tiles' registers 377.9 to 394.8 ps mean | top-route-2 |
-| Scan | 16 chains through the tiles, lockup latches | 16 chains of 1,819 and 1,820 flops shift clean, 29,107 scan flops | top-route-2 (self-test: scan-shift-1) |
+| Top static IR drop | 2.0% (top share of 3%) with the bump model | 0.90% VDD, 0.94% VSS at TT (sign-off, estimate on the SRAMs' stated power) | top-closure-1 |
+| Skew through the hierarchy | 100 ps between registers that share a path | 55.1 ps at SS, 32.7 ps at FF (flat timing) | top-closure-1 |
+| Insertion delay | balanced tiles and top | top registers 401.5 ps mean at SS, SRAMs 420.0 ps, tiles' registers 378.0 to 394.9 ps mean | top-closure-1 |
+| Scan | 16 chains through the tiles, lockup latches | 16 chains of 1,819 and 1,820 flops shift clean, 29,107 scan flops; the self-test with one link cut fails chain 5 only | top-closure-1 (self-test first in scan-shift-1) |
 | Mutants | 85% of 30, 70% of 20 in control | tile 96.7% and 95%; top 83.3% (open) and 100% | function-2 (7b2f0c3) |
 | Coverage | 90% of lines and branches | passed at both levels, run in CI | function-2 |
-| DRC and LVS | no class beyond a stock block's | tile passed; top LVS and DRC passed; the grid classes of top-route-1 are gone | tile-route-1, top-route-2 |
+| DRC and LVS | no class beyond a stock block's | tile passed; top LVS and DRC passed (228 windows) | tile-route-1, top-closure-1 |
 
 The die is 375.408 x 290.520 um (109,064 um2) and the tile 85.104 x 85.320 um
 (7,261 um2), the outline that 58% tile utilization gives.
@@ -100,7 +102,7 @@ synthesized netlist.
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make tile-place`, `make top-place` | each level through placement |
 | `make tile`, `make top` | each level to GDS and its hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) |
-| `make top-eco`, `make top-vt` | repair of slew, setup and hold on the routed top, every net routed again in detail (a clean routed top goes on unchanged); then LVT-to-SLVT swaps on what still misses, wires unchanged. Both are in the chain to GDS |
+| `make top-eco`, `make top-vt`, `make top-fix` | repair of slew, setup and hold on the routed top, every net routed again in detail (a clean routed top goes on unchanged); then LVT-to-SLVT swaps on what still misses, an SRAM's own clock buffer among them where its write paths can give slack to its read paths, wires unchanged; then a buffer on each net still over the slew limit, only the changed nets routed again. All three are in the chain to GDS |
 | `make tile-signoff`, `make top-signoff` | full sign-off of one level |
 | `make check-floorplan`, `make check-routed` | floorplan, utilization and scan targets of the placed and the routed tile |
 | `make check-cells`, `make check-cells-final` | placed cells by level and threshold voltage, SLVT share, whole-design count |
@@ -117,3 +119,5 @@ with nothing else large beside it.
 
 `build/` holds every result. Stages rerun when the sha256 of their inputs
 changes, and `THREADS` (default 8) is pinned so that runs repeat exactly.
+`THREADS` is one of those inputs: any `make` target with another value, a
+check target included, rebuilds every stage below it.
