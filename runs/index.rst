@@ -143,6 +143,17 @@ estimates.
      - pass
      - 49,161
      - 109,064 die
+   * - :doc:`release-1`
+     - 6a58948
+     - both, clean clone
+     - tile SIGNOFF PASS; top stopped in the fix stage
+     - tile +24.7; top -58.6 (estimate, vt stage)
+     - -846.6
+     - tile +11.7 (FF); top +3.3 (FF, vt stage)
+     - 0
+     - tile pass; top not judged
+     - tile 30,596; top 49,154
+     - 109,064 die
    * - :doc:`flat-timing-1`
      - a231afd
      - both

@@ -21,6 +21,14 @@ registers, and the mutant check catches 25 of 30 against 85%. Every miss
 stands in `signoff/pending` with its figure. The RTL is frozen at commit
 4bc24f6.
 
+These top-level figures come from one build and do not yet repeat. `make
+signoff` in a clean clone (run release-1) built and signed off the tile
+(SIGNOFF PASS), but its top reached only -58.6 ps of setup and its slew fix
+stage stopped in detailed routing (DRT-1231), so it gave no top GDS. The
+flow's mirroring step (`optimize_mirroring`) turns two of the tile's cells
+either way from run to run, and the top's clock tree, and with it the halo
+read-modify-write between the two SRAM sets, follows from that.
+
 ## Targets and measured results
 
 Figures at the top rest on the tile's abstract and Liberty views and on the
@@ -28,7 +36,7 @@ SRAMs' typical views, so they are estimates. Run records are in `runs/`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS | 941 ps, slack >= 0 | tile +25.4 ps; top +1.0 ps (-29.0 ps routed, -10.7 ps after repair, -4.4 ps after the LVT-to-SLVT swaps, +3.1 ps with set A's halo SRAM clocked 8.9 ps earlier, +1.0 ps after the slew fix's route) | tile-route-2 (7f831eb), top-closure-1 (9eacfe7) |
+| Core clock, setup at SS | 941 ps, slack >= 0 | tile +25.4 ps; top +1.0 ps (-29.0 ps routed, -10.7 ps after repair, -4.4 ps after the LVT-to-SLVT swaps, +3.1 ps with set A's halo SRAM clocked 8.9 ps earlier, +1.0 ps after the slew fix's route); a clean rebuild: tile +24.7 ps, top -58.6 ps after the same stages, not repeated (open) | tile-route-2 (7f831eb), top-closure-1 (9eacfe7), release-1 (6a58948) |
 | Hold at SS and FF | slack >= 0 with 8 ps uncertainty | tile +11.7 ps at FF; top +23.1 ps at SS, +5.7 ps at FF (sign-off +4.9 ps), +0.4 ps at FF flat (input port `shot_data[4]`) | tile-route-1, top-closure-1 |
 | Slew | Liberty's 320 ps | tile met; top met (452 pins over in top-route-1, 1 in top-route-2, buffered by the fix stage) | top-closure-1 |
 | Throughput | 256 cycles per segment | 256 (`bench_segment_cycles`) | function-1 (d0f4788) |
@@ -111,13 +119,20 @@ synthesized netlist.
 | `make check-flat-timing` | flat timing of both netlists with each tile's SPEF, every mode at SS and FF, skew against 100 ps |
 | `make signoff` | both levels from RTL to GDS, both sign-off runs and every check above, timed in `build/signoff/summary.txt` |
 
-`make signoff` has not yet run to its end from a clean checkout: one attempt
-built and signed off the tile in 1,030 and 402 s and lost the top's detailed
-route to the memory limit while other runs shared the machine (run
-top-route-1). The top's detailed route alone needs about 24 GB, so run it
+`make signoff` has not yet come through from a clean checkout. In run
+release-1 (commit 6a58948, empty environment, eight threads, nothing else
+large on the machine) the tile took 933 s to its views and 387 s to SIGNOFF
+PASS; the top's stages took 12,207 s up to the slew fix stage, whose detailed
+route stopped with DRT-1231 on a pin of a net it had not touched. A run that
+comes through would take about 5 hours. An earlier attempt lost the top's
+detailed route to the memory limit while other runs shared the machine (run
+top-route-1): the top's detailed route alone needs about 25 GB, so run it
 with nothing else large beside it.
 
 `build/` holds every result. Stages rerun when the sha256 of their inputs
-changes, and `THREADS` (default 8) is pinned so that runs repeat exactly.
+changes, and `THREADS` (default 8) is pinned. Runs still do not repeat
+exactly: the installed OpenROAD's `optimize_mirroring` breaks ties in no
+fixed order, and from the same floorplan the tile's placement came out two
+ways in four runs (run release-1), with everything after it following.
 `THREADS` is one of those inputs: any `make` target with another value, a
 check target included, rebuilds every stage below it.
