@@ -3,9 +3,9 @@ Release build 1
 
 ``make signoff`` in a clean clone of commit 6a58948, with an empty ``HOME``
 and no other environment than ``PATH``, ``FLOW_HOME``, ``PYTHON_EXE`` and
-``THREADS=8``, with nothing else large on the machine. It built both levels
-from the RTL to GDS, ran ``signoff run`` on each, and ran the project's own
-checks. It did not come through. The tile was built and signed off (SIGNOFF
+``THREADS=8``, with nothing else large on the machine. ``make signoff``
+builds both levels from the RTL to GDS, runs ``signoff run`` on each, and
+runs the project's own checks. This run did not come through. The tile was built and signed off (SIGNOFF
 PASS). The top did not reproduce the databases on record: its setup at SS
 was -58.6 ps after the threshold-voltage stage, against +3.1 ps on record,
 and its slew fix stage then stopped in detailed routing with DRT-1231, so
@@ -35,7 +35,7 @@ From ``build/signoff/summary.txt`` and the stage reports:
 The run was stopped after 3 h 55 min, in ``make check-cells-final``, which
 had started the failed fix stage again as a prerequisite; the scan, four-state
 and flat-timing checks were not run. The top's global route, detailed route
-and ECO route take four fifths of the time. A run that comes through would
+and ECO route take four fifths of the top's stage time. A run that comes through would
 add about 25 minutes of fix stage, 5 of GDS and views, 40 to 45 of top
 sign-off at eight jobs and 10 to 15 of checks: about 5 hours in all.
 
