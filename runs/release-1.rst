@@ -146,7 +146,12 @@ on record the same stage routed clean with one buffer elsewhere.
 A trial answer, run on this build's ``vt.odb`` in the clean clone and not
 part of the flow: the stage's ``detailed_route`` inside ``catch``; on
 DRT-1231 it reads the pins named in its own log, takes the wires off their
-nets and routes again, at most three times. The second ``detailed_route`` in
-the same session started and ran (42 violations in its first iteration
-after the retry, against 21 in the first attempt); its end is not recorded
-here.
+nets and routes again, at most three times. One retry, on net ``_01096_``,
+let the second ``detailed_route`` of the same session run to its end (26
+minutes, 27.4 GB at its peak, 3,514 s for the whole stage), but it left 21
+Metal Spacing violations on M2, each between a clock net (``clknet_*`` or
+``delaynet_*_clk``) and a supply rail. The first attempt had the same 21
+when it stopped; the route and ECO stages before it had none. After
+extraction: setup -58.7 ps, hold +2.9 ps at FF, no pin over the slew limit.
+So the retry answers the stop but the stage still needs a clean route
+around the clock wires; it stays out of the flow until that is found.
