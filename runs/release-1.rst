@@ -149,8 +149,9 @@ DRT-1231 it reads the pins named in its own log, takes the wires off their
 nets and routes again, at most three times. One retry, on net ``_01096_``,
 let the second ``detailed_route`` of the same session run to its end (26
 minutes, 27.4 GB at its peak, 3,514 s for the whole stage), but it left 21
-Metal Spacing violations on M2, each between a clock net (``clknet_*`` or
-``delaynet_*_clk``) and a supply rail. The first attempt had the same 21
+Metal Spacing violations on M2: 18 between a clock net (``clknet_*``,
+``delaynet_*_clk``, ``clk_regs``) and a supply rail, 2 between a clock net
+and a signal net, 1 between ``net12362`` and VSS. The first attempt had the same 21
 when it stopped; the route and ECO stages before it had none. After
 extraction: setup -58.7 ps, hold +2.9 ps at FF, no pin over the slew limit.
 So the retry answers the stop but the stage still needs a clean route
