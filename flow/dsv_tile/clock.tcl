@@ -28,7 +28,8 @@ set repair_time [flow_elapsed]
 
 # Legalize the repair buffers
 detailed_placement
-optimize_mirroring
+# No optimize_mirroring: in the installed OpenROAD its choice between two
+# equal flips falls differently from run to run (release build record)
 check_placement
 
 # Report timing and the tree at both corners

@@ -22,7 +22,8 @@ repair_design
 
 # Legalize
 detailed_placement
-optimize_mirroring
+# No optimize_mirroring: in the installed OpenROAD its choice between two
+# equal flips falls differently from run to run (release build record)
 check_placement
 
 # Connect the supply pins of the new buffers

@@ -152,7 +152,8 @@ foreach group [$block getGroups] {
 # Legalize
 connect_supplies
 detailed_placement
-optimize_mirroring
+# No optimize_mirroring: in the installed OpenROAD its choice between two
+# equal flips falls differently from run to run (release build record)
 check_placement
 
 # Check the stages against their quarters
