@@ -84,9 +84,9 @@ if {![llength $leaves]} {
 }
 
 # Hang each SRAM on the register tree
-# Each SRAM gets a buffer of its own beside its clock pin, a twin of the
-# nearest leaf driver on that driver's input net, so that the wire to the pin
-# runs behind a buffer as the leaves' own wires do.
+# Each SRAM gets a buffer of its own beside its clock pin, first a twin of
+# the nearest leaf driver on that driver's input net, so that the wire to
+# the pin runs behind a buffer as the leaves' own wires do.
 set hung {}
 foreach pin $sram_pins {
   lassign [pin_location $pin] x y
@@ -114,9 +114,136 @@ foreach pin $sram_pins {
   $pin connect $net
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  lappend hung [format "  %-48s %s from %-28s nearest leaf driver %.1f um away" \
-    "[[$pin getInst] getName]/clk" $name [$parent getName] [microns $distance]]
+  lappend hung [list $pin $buffer $x $y]
 }
+
+# Clock each SRAM at the registers' mean
+# Hung so, the SRAMs came 20 to 45 ps after the registers' mean at SS
+# (the buffer drives the SRAM's 25 fF clock pin from a leaf net's slow
+# edge), which costs the SRAMs' read paths and the write paths' hold. The
+# SRAMs also launch into and capture from each other: the halo's
+# read-modify-write crosses the band between the two sets. So each buffer's
+# input moves to the tree net, of any level and within sram_reach_um of the
+# nearest, whose arrival plus the buffer's own delay (SRAM pin less buffer
+# input, as last measured) comes nearest the mean. The buffer's delay
+# follows the edge of its input net, so a round can overshoot: after three
+# moves each buffer goes back to the net on which its SRAM was measured
+# nearest the mean. Measured on wires estimated from placement.
+proc arrival_ss {pin_name} {
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    error "clock: no timing pin $pin_name"
+  }
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $times clk ss]} {
+    error "clock: no clock arrival at SS on $pin_name"
+  }
+  return [sta::time_sta_ui [dict get $times clk ss]]
+}
+set sram_reach_um 40
+set ::clock_tree_built 1
+set hang_rounds {}
+set hang_best {}
+for {set round 1} {$round <= 4} {incr round} {
+  estimate_parasitics -placement
+  lassign [::clock_arrival::measure clk] clock_name register_pins register_means
+  if {![dict exists $register_means ss]} {
+    error "clock: no register clock arrival at SS"
+  }
+  set register_mean [sta::time_sta_ui [dict get $register_means ss]]
+  # Tree nets driven by a buffer, with their arrival and pin places
+  set tree_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [string match sram_clock_* [$net getName]]} {
+      continue
+    }
+    set driver ""
+    set places {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {![string match sram_clock_* [[$iterm getInst] getName]]} {
+        lappend places [pin_location $iterm]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lappend places [pin_location $driver]
+    set arrival [arrival_ss "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    lappend tree_nets [list $net $arrival $places]
+  }
+  set lines {}
+  foreach entry $hung {
+    lassign $entry pin buffer x y
+    set sram_name "[[$pin getInst] getName]/clk"
+    set buffer_name [$buffer getName]
+    set at_sram [arrival_ss $sram_name]
+    set at_input [arrival_ss $buffer_name/A]
+    set own [expr {$at_sram - $at_input}]
+    set old [[$buffer findITerm A] getNet]
+    lappend lines [format "  round %d %-44s %.1f ps (mean %.1f), %s on %s" \
+      $round $sram_name $at_sram $register_mean $buffer_name [$old getName]]
+    set offset [expr {abs($at_sram - $register_mean)}]
+    if {![dict exists $hang_best $buffer_name] || $offset < [lindex [dict get $hang_best $buffer_name] 1]} {
+      dict set hang_best $buffer_name [list $old $offset]
+    }
+    if {$round == 4} {
+      continue
+    }
+    set candidates {}
+    set nearest ""
+    foreach tree_net $tree_nets {
+      lassign $tree_net net arrival places
+      set distance ""
+      foreach place $places {
+        lassign $place px py
+        set d [expr {abs($px - $x) + abs($py - $y)}]
+        if {$distance eq "" || $d < $distance} {
+          set distance $d
+        }
+      }
+      lappend candidates [list $net $arrival $distance]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    set reach [expr {$nearest + $sram_reach_um * [$block getDbUnitsPerMicron]}]
+    set best ""
+    foreach candidate $candidates {
+      lassign $candidate net arrival distance
+      if {$distance > $reach} {
+        continue
+      }
+      set offset [expr {abs($arrival + $own - $register_mean)}]
+      if {$best eq "" || $offset < [lindex $best 1]} {
+        set best [list $net $offset]
+      }
+    }
+    set chosen [lindex $best 0]
+    if {$chosen ne $old} {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $chosen
+    }
+  }
+  lappend hang_rounds {*}$lines
+}
+foreach entry $hung {
+  lassign $entry pin buffer
+  set chosen [lindex [dict get $hang_best [$buffer getName]] 0]
+  if {$chosen ne [[$buffer findITerm A] getNet]} {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $chosen
+  }
+}
+set hung [lmap entry $hung {
+  lassign $entry pin buffer
+  format "  %-48s %s from %s" "[[$pin getInst] getName]/clk" [$buffer getName] [[[$buffer findITerm A] getNet] getName]
+}]
+set hung [concat $hung [list "SRAM clock arrival at SS by round, buffer's input net"] $hang_rounds]
+puts "clock: SRAM clock pins\n[join $hung \n]"
+# The changed netlist's wires, estimated again before the clock nets are repaired
+estimate_parasitics -placement
 repair_clock_nets
 connect_supplies
 
@@ -164,7 +291,8 @@ set repair_time [flow_elapsed]
 # Legalize the repair buffers
 connect_supplies
 detailed_placement
-optimize_mirroring
+# No optimize_mirroring: in the installed OpenROAD its choice between two
+# equal flips falls differently from run to run (release build record)
 check_placement
 
 # Report timing and the tree at both corners
