@@ -166,7 +166,35 @@ foreach net_name [dict keys $touched] {
 }
 puts "fix: [dict size $touched] nets changed, wires taken off $unwired"
 global_route -end_incremental -congestion_report_file $build_dir/congestion_fix.rpt
-detailed_route -output_drc $build_dir/fix_drc.rpt -verbose 1
+
+# Route the changed nets in detail
+# The incremental detailed route can stop with DRT-1231 (a pin without an
+# access point) on a net that the stage did not touch: seen in the release
+# build, on a scan input beside the changed nets. Taking that one net's wire
+# off as well let the route end, but left 21 M2 spacing violations between
+# clock wires and rails. So on DRT-1231 the wires come off every signal net
+# and every net is routed again along its global route, as the ECO stage
+# does; any other stop ends the stage.
+set route_note "changed nets routed again in detail"
+if {[catch {detailed_route -output_drc $build_dir/fix_drc.rpt -verbose 1} message]} {
+  if {![string match *DRT-1231* $message] && ![string match "*access point*" $message]} {
+    error "fix: detailed route stopped: $message"
+  }
+  puts "fix: detailed route stopped with DRT-1231 ($message); every net is routed again"
+  set rewired 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rewired
+    }
+  }
+  file delete -force $build_dir/fix_drc.rpt
+  detailed_route -output_drc $build_dir/fix_drc.rpt -verbose 1
+  set route_note "changed nets' route stopped with DRT-1231 ($message); wires taken off $rewired nets and every net routed again"
+}
 set route_time [flow_elapsed]
 
 # Count the cells before fill, then fill every row, keeping the taps
@@ -209,6 +237,7 @@ write_report $build_dir/fix.rpt [join [list \
   [format_drv] \
   [format_setup 10] \
   "nets routed again $unwired" \
+  "detail route  $route_note" \
   "router violations $violations" \
   [format "detail route  %.0f s" $route_time] \
   [format "wall time     %.0f s" [flow_elapsed]]] \n]
