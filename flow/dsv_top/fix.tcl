@@ -101,31 +101,68 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
 
 # Put a buffer halfway between each violator and its net's driver
+# An input pin gets a buffer of its own halfway along its wire. An output
+# pin over the limit drives too long a wire: if an input on its net is
+# over the limit too, that input's buffer halves the wire and the output
+# is left to it; otherwise one buffer halfway between the driver and its
+# loads' centre takes all the loads.
 set inserted {}
 set touched {}
 set index 0
+set input_nets {}
+foreach pin $violators {
+  if {[get_property $pin direction] eq "input"} {
+    dict set input_nets [get_full_name [get_nets -of_objects $pin]] 1
+  }
+}
+set units [$block getDbUnitsPerMicron]
 foreach pin $violators {
   set name [get_full_name $pin]
-  if {[get_property $pin direction] ne "input"} {
-    error "fix: $name is over the slew limit but is not an input pin"
-  }
+  set direction [get_property $pin direction]
   set net [get_nets -of_objects $pin]
+  set net_name [get_full_name $net]
   set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
   if {[llength $drivers] != 1} {
     error "fix: the net of $name has [llength $drivers] drivers"
   }
-  set net_name [get_full_name $net]
   lassign [pin_location $block [get_full_name $drivers]] x0 y0
-  lassign [pin_location $block $name] x1 y1
-  set x [expr {($x0 + $x1) / 2.0 / [$block getDbUnitsPerMicron]}]
-  set y [expr {($y0 + $y1) / 2.0 / [$block getDbUnitsPerMicron]}]
+  if {$direction eq "input"} {
+    set loads [list $name]
+    lassign [pin_location $block $name] x1 y1
+    set how "halfway from [get_full_name $drivers]"
+  } elseif {$direction eq "output"} {
+    if {[dict exists $input_nets $net_name]} {
+      lappend inserted [format "  %-36s driver of %s, left to the buffer of its over-limit input" $name $net_name]
+      puts "fix: [lindex $inserted end]"
+      continue
+    }
+    set loads {}
+    set x1 0.0
+    set y1 0.0
+    foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+      lappend loads [get_full_name $load]
+      lassign [pin_location $block [get_full_name $load]] lx ly
+      set x1 [expr {$x1 + $lx}]
+      set y1 [expr {$y1 + $ly}]
+    }
+    if {![llength $loads]} {
+      error "fix: $name is over the slew limit and drives no input pin"
+    }
+    set x1 [expr {$x1 / [llength $loads]}]
+    set y1 [expr {$y1 / [llength $loads]}]
+    set how "halfway from its driver to its [llength $loads] loads' centre"
+  } else {
+    error "fix: $name is over the slew limit and is neither an input nor an output pin"
+  }
+  set x [expr {($x0 + $x1) / 2.0 / $units}]
+  set y [expr {($y0 + $y1) / 2.0 / $units}]
   set buffer_name "slew_fix_$index"
-  insert_buffer -buffer_cell $fix_buffer -net $net_name -load_pins [list $name] \
+  insert_buffer -buffer_cell $fix_buffer -net $net_name -load_pins $loads \
     -location [list $x $y] -buffer_name $buffer_name -net_name ${buffer_name}_out
   incr index
   dict set touched $net_name 1
-  lappend inserted [format "  %-36s %s on %s, at (%.1f, %.1f) um, halfway from %s" \
-    $name $buffer_name $net_name $x $y [get_full_name $drivers]]
+  lappend inserted [format "  %-36s %s on %s, at (%.1f, %.1f) um, %s" \
+    $name $buffer_name $net_name $x $y $how]
   puts "fix: [lindex $inserted end]"
 }
 
