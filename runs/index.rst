@@ -154,6 +154,17 @@ estimates.
      - tile pass; top not judged
      - tile 30,596; top 49,154
      - 109,064 die
+   * - :doc:`top-closure-2`
+     - 8ed236c, dbbccc3
+     - both, clean build folder
+     - tile SIGNOFF PASS; top SIGNOFF FAIL (slack, electrical; OPEN with their rows)
+     - tile +15.8; top -7.3 (estimate)
+     - -7.3
+     - tile +9.3 (FF); top +6.7 (FF)
+     - 0
+     - tile pass; top pass
+     - tile 30,623; top 48,492
+     - 109,064 die
    * - :doc:`flat-timing-1`
      - a231afd
      - both
