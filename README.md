@@ -10,24 +10,25 @@ SRAMs and eight copies of a hardened convolution tile, `dsv_tile`.
 
 ![Placed top level: eight tiles in two rows around the SRAM band](doc/images/dsv_top_place.png)
 
-**Status: not signed off.** The tile `dsv_tile` passed a whole `signoff run`
-(SIGNOFF PASS, run tile-route-2). The top level is routed with no router
-violation, repaired on its routed database, streamed to GDS with the eight
-tiles' layouts, and has its hand-off views. Its full `signoff run` ends in
-SIGNOFF OPEN (run top-closure-1): setup at SS passes by 1.0 ps, hold by
-4.9 ps, no pin is over the slew limit, and DRC, LVS and IR pass; equiv and
-rtl keep the 16 tile `scan_in` pins (a tool row) and 48 undecided
+**Status: not signed off.** The tile `dsv_tile` passes a whole `signoff
+run` (SIGNOFF PASS, run top-closure-2). The top level was built again from a
+clean build folder (commit 8ed236c, the slew fix stage at dbbccc3), without
+the mirroring step that had made earlier builds differ; two such builds gave
+the same databases up to the clock tree. The top misses setup at SS by
+7.3 ps on one endpoint (the input port `report_ready`) and has one pin
+2.6 ps over the slew limit; hold, DRC, LVS and IR pass. Its full `signoff
+run` ended in SIGNOFF FAIL on those two, whose rows were written to
+`signoff/pending` seven minutes after that run had started; `signoff run
+--only slack,electrical` with the rows in place ends with both OPEN. equiv
+and rtl keep the 16 tile `scan_in` pins (a tool row) and 48 undecided
 registers, and the mutant check catches 25 of 30 against 85%. Every miss
 stands in `signoff/pending` with its figure. The RTL is frozen at commit
 4bc24f6.
 
-These top-level figures come from one build and do not yet repeat. `make
-signoff` in a clean clone (run release-1) built and signed off the tile
-(SIGNOFF PASS), but its top reached only -58.6 ps of setup and its slew fix
-stage stopped in detailed routing (DRT-1231), so it gave no top GDS. The
-flow's mirroring step (`optimize_mirroring`) turns two of the tile's cells
-either way from run to run, and the top's clock tree, and with it the halo
-read-modify-write between the two SRAM sets, follows from that.
+The earlier top, which passed setup by 1.0 ps (run top-closure-1), rested
+on one of the two placements that the mirroring step chose at random and did
+not repeat (run release-1); its figures are kept in `runs/` and no longer
+describe what `make` builds.
 
 ## Targets and measured results
 
@@ -36,23 +37,23 @@ SRAMs' typical views, so they are estimates. Run records are in `runs/`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS | 941 ps, slack >= 0 | tile +25.4 ps; top +1.0 ps (-29.0 ps routed, -10.7 ps after repair, -4.4 ps after the LVT-to-SLVT swaps, +3.1 ps with set A's halo SRAM clocked 8.9 ps earlier, +1.0 ps after the slew fix's route); a clean rebuild: tile +24.7 ps, top -58.6 ps after the same stages, not repeated (open) | tile-route-2 (7f831eb), top-closure-1 (9eacfe7), release-1 (6a58948) |
-| Hold at SS and FF | slack >= 0 with 8 ps uncertainty | tile +11.7 ps at FF; top +23.1 ps at SS, +5.7 ps at FF (sign-off +4.9 ps), +0.4 ps at FF flat (input port `shot_data[4]`) | tile-route-1, top-closure-1 |
-| Slew | Liberty's 320 ps | tile met; top met (452 pins over in top-route-1, 1 in top-route-2, buffered by the fix stage) | top-closure-1 |
+| Core clock, setup at SS | 941 ps, slack >= 0 | tile +15.8 ps; top -7.3 ps in sign-off (-35.7 ps routed, -7.2 ps after the repair and threshold-voltage stages, -7.6 ps after the slew fix's route in the flow; +3.2 ps in flat timing), open; the earlier build's +1.0 ps did not repeat | top-closure-2 (8ed236c, dbbccc3); top-closure-1, release-1 |
+| Hold at SS and FF | slack >= 0 with 8 ps uncertainty | tile +9.3 ps at FF; top +19.7 ps at SS, +6.7 ps at FF in sign-off, +3.1 ps at FF flat | top-closure-2 |
+| Slew | Liberty's 320 ps | tile met; top 1 pin over in sign-off, open (35 pins over after the route, 4 after the repair, 3 buffered by the fix stage, 1 new after its full route: wire15538/A, 322.6 ps in the flow) | top-closure-2 |
 | Throughput | 256 cycles per segment | 256 (`bench_segment_cycles`) | function-1 (d0f4788) |
-| Tile cells | about 27,000 placed | 27,896 placed, 30,589 routed | tile-route-1 |
-| Top's own cells | about 42,000 placed (corrected from 18,000) | 43,041 placed, 49,161 routed (+17.1%, outside the 15% band) | top-closure-1 |
-| Whole design | about 234,000 placed | 293,873 routed (+25.6%, missed; about 15,600 of them tile hold buffers) | `make check-cells-final`, top-closure-1 |
-| SLVT share | at most 32% of cells | tile 11.8%, top 15.8%, whole 12.5% | `make check-cells-final`, top-closure-1 |
-| Tile utilization | 58% on the final database | 58.3% routed | `make check-routed` |
-| Tile static IR drop | 1.0% (tile share of 3%) | 0.18% | tile-route-1 |
-| Top static IR drop | 2.0% (top share of 3%) with the bump model | 0.90% VDD, 0.94% VSS at TT (sign-off, estimate on the SRAMs' stated power) | top-closure-1 |
-| Skew through the hierarchy | 100 ps between registers that share a path | 55.1 ps at SS, 32.7 ps at FF (flat timing) | top-closure-1 |
-| Insertion delay | balanced tiles and top | top registers 401.5 ps mean at SS, SRAMs 420.0 ps, tiles' registers 378.0 to 394.9 ps mean | top-closure-1 |
-| Scan | 16 chains through the tiles, lockup latches | 16 chains of 1,819 and 1,820 flops shift clean, 29,107 scan flops; the self-test with one link cut fails chain 5 only | top-closure-1 (self-test first in scan-shift-1) |
-| Mutants | 85% of 30, 70% of 20 in control | tile 96.7% and 95%; top 83.3% (open) and 100% | function-2 (7b2f0c3) |
+| Tile cells | about 27,000 placed | 27,896 placed, 30,623 routed (+13.4%) | top-closure-2 |
+| Top's own cells | about 42,000 placed (corrected from 18,000) | 43,014 placed, 48,492 routed (+15.5%, outside the 15% band) | top-closure-2 |
+| Whole design | about 234,000 placed | 293,476 routed (+25.4%, missed; most of the excess is hold buffers on the tiles' scan paths) | `make check-cells-final`, top-closure-2 |
+| SLVT share | at most 32% of cells | tile 11.7%, top 16.0%, whole 12.5% | `make check-cells-final`, top-closure-2 |
+| Tile utilization | 58% on the final database | 58.3% routed | `make check-routed`, top-closure-2 |
+| Tile static IR drop | 1.0% (tile share of 3%) | 0.16% VDD, 0.17% VSS | top-closure-2 |
+| Top static IR drop | 2.0% (top share of 3%) with the bump model | 0.89% VDD, 0.94% VSS at TT (sign-off, estimate on the SRAMs' stated power) | top-closure-2 |
+| Skew through the hierarchy | 100 ps between registers that share a path | 49.8 ps at SS, 29.4 ps at FF (flat timing) | top-closure-2 |
+| Insertion delay | balanced tiles and top | top registers 402.4 ps mean at SS (70.1 ps spread), SRAMs 404.8 ps, tiles' registers 371.4 to 388.2 ps mean (flat timing) | top-closure-2 |
+| Scan | 16 chains through the tiles, lockup latches | 16 chains of 1,819 and 1,820 flops shift clean, 29,107 scan flops; the self-test with one link cut fails chain 5 only | top-closure-2 (self-test in top-closure-1) |
+| Mutants | 85% of 30, 70% of 20 in control | tile 96.7% and 95%; top 83.3% (open, the same five survivors) and 100% | function-2 (7b2f0c3), top-closure-2 |
 | Coverage | 90% of lines and branches | passed at both levels, run in CI | function-2 |
-| DRC and LVS | no class beyond a stock block's | tile passed; top LVS and DRC passed (228 windows) | tile-route-1, top-closure-1 |
+| DRC and LVS | no class beyond a stock block's | tile passed; top LVS passed, DRC passed (228 windows) | top-closure-2 |
 
 The die is 375.408 x 290.520 um (109,064 um2) and the tile 85.104 x 85.320 um
 (7,261 um2), the outline that 58% tile utilization gives.
@@ -119,20 +120,21 @@ synthesized netlist.
 | `make check-flat-timing` | flat timing of both netlists with each tile's SPEF, every mode at SS and FF, skew against 100 ps |
 | `make signoff` | both levels from RTL to GDS, both sign-off runs and every check above, timed in `build/signoff/summary.txt` |
 
-`make signoff` has not yet come through from a clean checkout. In run
-release-1 (commit 6a58948, empty environment, eight threads, nothing else
-large on the machine) the tile took 933 s to its views and 387 s to SIGNOFF
-PASS; the top's stages took 12,207 s up to the slew fix stage, whose detailed
-route stopped with DRT-1231 on a pin of a net it had not touched. A run that
-comes through would take about 5 hours. An earlier attempt lost the top's
-detailed route to the memory limit while other runs shared the machine (run
-top-route-1): the top's detailed route alone needs about 25 GB, so run it
-with nothing else large beside it.
+`make signoff` has not yet come through in one piece from a clean
+checkout. In run top-closure-2 its steps were run one after another from an
+empty build folder at eight threads: the tile about 15 minutes to its views
+and 9 minutes of sign-off; the top's stages about 4 hours when run
+through (global route stage 37 min, detailed route 62 min, the ECO's route
+59 min, the slew fix's full route 62 min); the top's sign-off 34 minutes at 12 jobs, with the project's
+checks beside it (about 10 minutes). The top's detailed route needs about
+26 GB, so run it with nothing else large beside it.
 
 `build/` holds every result. Stages rerun when the sha256 of their inputs
-changes, and `THREADS` (default 8) is pinned. Runs still do not repeat
-exactly: the installed OpenROAD's `optimize_mirroring` breaks ties in no
-fixed order, and from the same floorplan the tile's placement came out two
-ways in four runs (run release-1), with everything after it following.
-`THREADS` is one of those inputs: any `make` target with another value, a
-check target included, rebuilds every stage below it.
+changes, and `THREADS` (default 8) is pinned. The flow no longer runs the
+installed OpenROAD's `optimize_mirroring`, which broke ties in no fixed
+order (run release-1). Two clean builds of commit 8ed236c then gave the
+same tile databases, DEF and views and the same top netlist, placement and
+clock tree, byte for byte (run top-closure-2); the top's stages from global
+route on were not compared. `THREADS` is one of the stage inputs: any
+`make` target with another value, a check target included, rebuilds every
+stage below it.
