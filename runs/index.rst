@@ -157,7 +157,7 @@ estimates.
    * - :doc:`top-closure-2`
      - 8ed236c, dbbccc3
      - both, clean build folder
-     - tile SIGNOFF PASS; top SIGNOFF FAIL (slack, electrical; OPEN with their rows)
+     - tile SIGNOFF PASS; top SIGNOFF OPEN
      - tile +15.8; top -7.3 (estimate)
      - -7.3
      - tile +9.3 (FF); top +6.7 (FF)

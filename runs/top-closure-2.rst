@@ -187,8 +187,17 @@ The rows for the setup and slew misses were written to ``signoff/pending``
 at about 03:20, after the run had started, and the run judged both as
 failures. ``signoff run --only slack,electrical -j 4`` afterwards, with the
 rows in place, ended with both OPEN (setup -0.007289 ns, hold 0.006676 ns).
-A full run with the rows in place was not made in this session. The top's
-rows of runs/signoff.csv are from the full run.
+A second full run with the rows in place, ``signoff run
+signoff/dsv_top.toml -j 11 --record`` (39 minutes, 03:49 to 04:28, beside a
+CI run), ended in:
+
+.. code-block:: text
+
+   SIGNOFF OPEN dsv_top (not signed off): 25 passed; open: mutants, equiv, rtl,
+     slack, electrical; not applicable: frozen, antenna, faults, record
+
+with the same figures as the first. The top's rows of runs/signoff.csv are
+from these runs (both wrote the same values).
 
 Own checks
 ----------

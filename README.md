@@ -17,9 +17,9 @@ the mirroring step that had made earlier builds differ; two such builds gave
 the same databases up to the clock tree. The top misses setup at SS by
 7.3 ps on one endpoint (the input port `report_ready`) and has one pin
 2.6 ps over the slew limit; hold, DRC, LVS and IR pass. Its full `signoff
-run` ended in SIGNOFF FAIL on those two, whose rows were written to
-`signoff/pending` seven minutes after that run had started; `signoff run
---only slack,electrical` with the rows in place ends with both OPEN. equiv
+run` ends in SIGNOFF OPEN (run top-closure-2, the second full run; a first
+one, started before the rows for those two misses were in
+`signoff/pending`, ended in SIGNOFF FAIL on them). equiv
 and rtl keep the 16 tile `scan_in` pins (a tool row) and 48 undecided
 registers, and the mutant check catches 25 of 30 against 85%. Every miss
 stands in `signoff/pending` with its figure. The RTL is frozen at commit
