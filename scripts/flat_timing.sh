@@ -192,6 +192,13 @@ summary=$work/summary.txt
   done
   [[ $misses -gt 0 ]] || echo "  none"
   echo
+  echo "Pins over the Liberty's slew and capacitance limits, flat (reported, not judged here)"
+  printf "%-11s %6s %6s %8s  %s\n" session slew cap "in tiles" "worst pin:value/limit"
+  for session in "${sessions[@]}"; do
+    printf "%-11s %6s %6s %8s  %s\n" "$session" "$(value "$session" slew_violations)" "$(value "$session" cap_violations)" \
+      "$(value "$session" limit_in_tiles)" "$(value "$session" limit_worst)"
+  done
+  echo
   echo "Tool warnings by message number"
   for session in "${sessions[@]}"; do
     echo "  $session: $(value "$session" warnings)"

@@ -213,6 +213,42 @@ foreach side $roles {
   say "$name WNS [ps $wns] ps, TNS [ps $tns] ps, $count violating endpoints"
 }
 
+# Count the pins over the Liberty's slew and capacitance limits
+# In the flat view a tile's own input buffers carry the library's limits,
+# which the tile's timing view does not give its pins at the top. Reported
+# here, not judged.
+report_check_types -max_slew -max_capacitance -violators > $out_dir/limits.rpt
+set limit_counts [dict create slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]]
+set limit_lines 0
+set limit_in_tiles 0
+set limit_worst ""
+set channel [open $out_dir/limits.rpt]
+foreach line [split [read $channel] \n] {
+  if {![string match "*VIOLATED*" $line]} {
+    continue
+  }
+  if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \(VIOLATED\)$} $line -> pin limit value slack]} {
+    fail "unparsed line in the limit report: $line"
+    continue
+  }
+  incr limit_lines
+  if {[string match {g_tile\[*} $pin]} {
+    incr limit_in_tiles
+  }
+  if {$limit_worst eq "" || $slack < [lindex $limit_worst 1]} {
+    set limit_worst [list $pin $slack $value $limit]
+  }
+}
+close $channel
+if {$limit_lines != [dict get $limit_counts slew] + [dict get $limit_counts capacitance]} {
+  fail "read $limit_lines pins from the limit report, counted [dict get $limit_counts slew] over slew and [dict get $limit_counts capacitance] over capacitance"
+}
+dict set results slew_violations [dict get $limit_counts slew]
+dict set results cap_violations [dict get $limit_counts capacitance]
+dict set results limit_in_tiles $limit_in_tiles
+dict set results limit_worst [expr {$limit_worst eq "" ? "-" : [format "%s:%s/%s" [lindex $limit_worst 0] [lindex $limit_worst 2] [lindex $limit_worst 3]]}]
+say "limits: [dict get $limit_counts slew] pins over slew, [dict get $limit_counts capacitance] over capacitance, $limit_in_tiles inside the tiles"
+
 # List the worst endpoints
 proc worst_endpoints {side count} {
   set lines {}
@@ -533,6 +569,9 @@ dict for {key entries} $port_worst {
   dict set results "port_[string map {{ } _} $key]" [lindex $worst 0]
 }
 lappend lines "" "Through bus, worst slack in ps" {*}$bus_lines
+lappend lines "" "Pins over the Liberty's limits (reported, not judged; list in limits.rpt)" \
+  [format "  slew %d, capacitance %d, inside the tiles %d, worst %s" [dict get $limit_counts slew] \
+    [dict get $limit_counts capacitance] $limit_in_tiles [dict get $results limit_worst]]
 lappend lines "" "Clock arrival at register clock pins in ps, midpoint of early and late" \
   [format "  %-8s %9s %8s %8s %8s %8s %9s" group registers min mean max spread "tile port"] {*}$insertion_lines
 lappend lines "" "Skew between launch and capture clock pins in ps, worst path to every endpoint, limit [ps $skew_limit]" \
