@@ -20,7 +20,7 @@ set ::clock_tree_built [expr {$stage ni {floorplan place}}]
 flow_open $stage $corner
 
 # Take wire parasitics from extraction once routed, else from placement
-if {$stage in {final eco vt fix trim}} {
+if {$stage in {final eco vt fix}} {
   extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
   write_spef $views_dir/${design}_$name.spef
   read_spef $views_dir/${design}_$name.spef
@@ -50,7 +50,7 @@ set lines [list \
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
   puts "views: wrote $views_dir/$design.lef"
-  if {$stage in {final eco vt fix trim}} {
+  if {$stage in {final eco vt fix}} {
     write_verilog $views_dir/$design.v
     puts "views: wrote $views_dir/$design.v"
     set ::timing_model 0

@@ -11,10 +11,10 @@ foreach {flavor suffix} $kit_flavor_suffix {
 }
 lappend cell_gds $tile_views/dsv_tile.gds
 
-# Stream the last DEF (after the trim stage), cells and tiles kept as instances
+# Stream the last DEF (after the threshold-voltage swap), cells and tiles kept as instances
 # The kit's fakeram macros have no layout, so they stay empty cells.
-puts "finish: streaming $build_dir/trim.def"
-exec $python flow/common/stream.py --def $build_dir/trim.def --tech $kit_dir/KLayout/asap7.lyt \
+puts "finish: streaming $build_dir/fix.def"
+exec $python flow/common/stream.py --def $build_dir/fix.def --tech $kit_dir/KLayout/asap7.lyt \
   --lef {*}[kit_lefs] {*}$macro_lefs --gds {*}$cell_gds --top $design --out $build_dir/final.gds \
   --allow-empty {*}$sram_masters >@ stdout 2>@ stderr
 
