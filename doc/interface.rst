@@ -454,8 +454,9 @@ The RTL in ``rtl/`` is frozen at commit 4bc24f6, where the saturating adder of
 the rasterizer took its final form. The first full pass through layout and
 sign-off of both levels called for no change to it. The top's remaining setup
 misses lie in the wires of the read-modify-write across the SRAM band, the
-mutants that survive at the top sit inside the tiles on signals that the top
-never reads, and a surviving mutant is answered by a better test, never by a
+mutants that survive at the top cannot reach its ports (each is masked by a
+valid bit, by gating that changes no register, or by a configuration write
+that replaces a reset value), and a surviving mutant is answered by a better test, never by a
 change to the design. From here on an RTL change needs a failing test, a
 report or a review finding as its reason, and it reopens every run that rests
 on the netlist.

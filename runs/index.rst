@@ -165,6 +165,17 @@ estimates.
      - tile pass; top pass
      - tile 30,623; top 48,492
      - 109,064 die
+   * - :doc:`top-closure-3`
+     - 9eb9b67 (trial, taken out in b0feeff)
+     - dsv_top, from the fix stage
+     - trial trim stage; SIGNOFF FAIL (routing, DRC, LVS)
+     - -6.8 (estimate)
+     - -18.6
+     - +6.6 (FF)
+     - 0
+     - fail (corner spacing, 7 wires missing from the GDS)
+     - top 48,492 and 555 new
+     - 109,064 die
    * - :doc:`flat-timing-1`
      - a231afd
      - both

@@ -25,6 +25,16 @@ registers, and the mutant check catches 25 of 30 against 85%. Every miss
 stands in `signoff/pending` with its figure. The RTL is frozen at commit
 4bc24f6.
 
+The top's input pins of the tiles carry slews of up to 815.6 ps at SS
+(566 pins over 320 ps; 570 pins in the flat view), which neither the top's repair nor `signoff` sees,
+because the tile's timing view gives its pins no slew limit. Flat timing
+reports them (run top-closure-3). A trial trim stage after the slew fix stage
+took them to 23 pins and mended the `report_ready` path, but the full
+detailed route that every ECO on this top has needed (DRT-1231) left new
+setup and slew misses and corner-spacing faults, so it was taken out again
+(run top-closure-3). The five surviving mutants at the top cannot reach
+`dsv_top`'s ports, as the mutants row in `signoff/pending` explains.
+
 The earlier top, which passed setup by 1.0 ps (run top-closure-1), rested
 on one of the two placements that the mirroring step chose at random and did
 not repeat (run release-1); its figures are kept in `runs/` and no longer
@@ -39,7 +49,7 @@ SRAMs' typical views, so they are estimates. Run records are in `runs/`.
 |---|---|---|---|
 | Core clock, setup at SS | 941 ps, slack >= 0 | tile +15.8 ps; top -7.3 ps in sign-off (-35.7 ps routed, -7.2 ps after the repair and threshold-voltage stages, -7.6 ps after the slew fix's route in the flow; +3.2 ps in flat timing), open; the earlier build's +1.0 ps did not repeat | top-closure-2 (8ed236c, dbbccc3); top-closure-1, release-1 |
 | Hold at SS and FF | slack >= 0 with 8 ps uncertainty | tile +9.3 ps at FF; top +19.7 ps at SS, +6.7 ps at FF in sign-off, +3.1 ps at FF flat | top-closure-2 |
-| Slew | Liberty's 320 ps | tile met; top 1 pin over in sign-off, open (35 pins over after the route, 4 after the repair, 3 buffered by the fix stage, 1 new after its full route: wire15538/A, 322.6 ps in the flow) | top-closure-2 |
+| Slew | Liberty's 320 ps | tile met; top 1 pin over in sign-off, open (35 pins over after the route, 4 after the repair, 3 buffered by the fix stage, 1 new after its full route: wire15538/A, 322.6 ps in the flow); 566 tile input pins over 320 ps at the top (worst 815.6 ps), not seen by sign-off, open | top-closure-2, top-closure-3 |
 | Throughput | 256 cycles per segment | 256 (`bench_segment_cycles`) | function-1 (d0f4788) |
 | Tile cells | about 27,000 placed | 27,896 placed, 30,623 routed (+13.4%) | top-closure-2 |
 | Top's own cells | about 42,000 placed (corrected from 18,000) | 43,014 placed, 48,492 routed (+15.5%, outside the 15% band) | top-closure-2 |
