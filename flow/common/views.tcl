@@ -36,14 +36,41 @@ if {$stage in {final eco vt fix}} {
 
 # Write the timing model
 write_timing_model -library_name ${design}_$name -cell_name $design $views_dir/${design}_$name.lib
-puts "views: wrote $views_dir/${design}_$name.lib"
+
+# Give the model's inputs the kit's slew limit
+# write_timing_model gives no pin a max_transition, so a top would neither
+# repair nor check the slew at the block's inputs, where the kit's cells
+# inside take their library's default limit.
+set file [kit_flop_liberty $corner]
+set channel [open $file r]
+set text [read $channel]
+close $channel
+if {![regexp {time_unit\s*:\s*"1ps"} $text] || \
+    ![regexp {default_max_transition\s*:\s*([0-9.]+)\s*;} $text -> limit]} {
+  error "views: no default_max_transition in ps in $file"
+}
+set channel [open $views_dir/${design}_$name.lib r]
+set text [read $channel]
+close $channel
+if {![regexp {time_unit\s*:\s*"1ps"} $text]} {
+  error "views: $views_dir/${design}_$name.lib is not in ps"
+}
+set count [regsub -all {\n(\s*)direction : input;} $text "\n\\1direction : input;\n\\1max_transition : $limit;" text]
+if {$count == 0} {
+  error "views: no input pin in $views_dir/${design}_$name.lib"
+}
+set channel [open $views_dir/${design}_$name.lib w]
+puts -nonewline $channel $text
+close $channel
+puts "views: wrote $views_dir/${design}_$name.lib, $count inputs limited to $limit ps"
 set lines [list \
   "design        $design" \
   "corner        $corner [dict get $kit_corners $corner]" \
   "source        $build_dir/$stage.odb" \
   "basis         $note" \
   [format "setup WNS     %.1f ps, inputs without a driving cell" [sta::worst_slack -max]] \
-  [format "hold WNS      %.1f ps, inputs without a driving cell" [sta::worst_slack -min]]]
+  [format "hold WNS      %.1f ps, inputs without a driving cell" [sta::worst_slack -min]] \
+  "input slew    $count input pins and buses limited to $limit ps, the kit's default_max_transition"]
 
 # Write the abstract, netlist and constraints once, with the slow corner
 # The constraints are read again with their driving cells for the hand-off SDC.

@@ -1,8 +1,5 @@
 # dsv_top repair on the routed top
-# Times the routed top on its extracted wires at SS and FF. A clean top goes
-# on unchanged as the final database; otherwise slew, setup and hold are
-# repaired, and every signal net is routed again in detail along its global
-# route.
+# Slew, setup and hold repair on the extracted wires, then a full detailed route.
 
 source flow/common/open.tcl
 source flow/common/report.tcl

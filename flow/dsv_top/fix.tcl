@@ -1,10 +1,5 @@
 # dsv_top slew fix on the routed top
-# Takes the top after the threshold-voltage stage and, for each input pin
-# still over the slew limit at SS on the extracted wires, puts a buffer
-# halfway along the wire from its driver and routes the changed nets again
-# in detail. Every other cell is locked while the buffer is legalized, and
-# only the wires of the changed nets are taken off, so the rest of the
-# routing stands. A top without such pins goes on unchanged.
+# A buffer halfway along each input wire still over the slew limit at SS.
 
 source flow/common/open.tcl
 source flow/common/report.tcl

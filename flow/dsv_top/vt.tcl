@@ -1,11 +1,5 @@
-# dsv_top threshold-voltage swap on the final routed top
-# Swaps LVT cells on the paths that still miss setup, and the drivers of pins
-# over the slew limit, for their SLVT twins. The two flavors share their
-# outline and pins, so the wires stay as they are and the extraction holds.
-# Flops, clock gates, latches and the clock tree keep their cells, except
-# the SRAMs' own clock buffers (sram_clock_N, see clock.tcl), which may go to
-# SLVT to clock an SRAM earlier where its read paths miss setup and its write
-# paths have the slack to give (useful skew).
+# dsv_top threshold-voltage swap on the routed top
+# LVT to SLVT on paths short of setup and on drivers over the slew limit.
 
 source flow/common/open.tcl
 source flow/common/report.tcl
