@@ -3,6 +3,7 @@
 TOP = build/dsv_top
 TOP_SETUP = flow/dsv_top/setup.tcl constraints/dsv_top.sdc
 TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/dsv_top.json"))["files"]))')
+# Every stage that times the top reads the tile views, so they count in each stage hash.
 TOP_VIEWS = $(TILE)/views/dsv_tile.lef $(TILE)/views/dsv_tile_ss.lib $(TILE)/views/dsv_tile_ff.lib
 
 .PHONY: top-signoff check-flat-timing check-scan check-scan-selftest top top-synth top-floorplan top-pdn top-place top-clock top-groute top-route top-eco top-vt top-fix top-gds top-views top-early
@@ -38,7 +39,7 @@ $(TOP)/pdn.odb: $(TOP)/pdn.hash
 	@tail -n +3 $(TOP)/pdn.rpt
 
 # Global placement, scan stitching, repair and detailed placement
-$(TOP)/place.hash: FORCE $(TOP)/pdn.odb flow/dsv_top/place.tcl $(TOP_SETUP) $(COMMON_OPENROAD)
+$(TOP)/place.hash: FORCE $(TOP_VIEWS) $(TOP)/pdn.odb flow/dsv_top/place.tcl $(TOP_SETUP) $(COMMON_OPENROAD)
 	$(call hash_inputs,$(filter-out FORCE,$^))
 
 $(TOP)/place.odb: $(TOP)/place.hash
@@ -53,7 +54,7 @@ top-early: $(TOP)/synth.v
 # Clock tree, SRAM clock pins on the register tree, repair at SS and FF
 top-clock: $(TOP)/clock.odb
 
-$(TOP)/clock.hash: FORCE $(TOP)/place.odb flow/dsv_top/clock.tcl $(TOP_SETUP) $(COMMON_OPENROAD) flow/common/timing.tcl
+$(TOP)/clock.hash: FORCE $(TOP_VIEWS) $(TOP)/place.odb flow/dsv_top/clock.tcl $(TOP_SETUP) $(COMMON_OPENROAD) flow/common/timing.tcl
 	$(call hash_inputs,$(filter-out FORCE,$^))
 
 $(TOP)/clock.odb: $(TOP)/clock.hash
@@ -63,7 +64,7 @@ $(TOP)/clock.odb: $(TOP)/clock.hash
 # Global route and repair on the routes
 top-groute: $(TOP)/groute.odb
 
-$(TOP)/groute.hash: FORCE $(TOP)/clock.odb flow/dsv_top/groute.tcl $(TOP_SETUP) $(COMMON_OPENROAD) flow/common/timing.tcl
+$(TOP)/groute.hash: FORCE $(TOP_VIEWS) $(TOP)/clock.odb flow/dsv_top/groute.tcl $(TOP_SETUP) $(COMMON_OPENROAD) flow/common/timing.tcl
 	$(call hash_inputs,$(filter-out FORCE,$^))
 
 $(TOP)/groute.odb: $(TOP)/groute.hash
@@ -73,7 +74,7 @@ $(TOP)/groute.odb: $(TOP)/groute.hash
 # Detailed routing, fill and extraction
 top-route: $(TOP)/routed.odb
 
-$(TOP)/route.hash: FORCE $(TOP)/groute.odb flow/dsv_top/route.tcl $(TOP_SETUP) $(COMMON_OPENROAD) flow/common/timing.tcl
+$(TOP)/route.hash: FORCE $(TOP_VIEWS) $(TOP)/groute.odb flow/dsv_top/route.tcl $(TOP_SETUP) $(COMMON_OPENROAD) flow/common/timing.tcl
 	$(call hash_inputs,$(filter-out FORCE,$^))
 
 $(TOP)/routed.odb $(TOP)/routed.def $(TOP)/routed.spef $(TOP)/droute.odb &: $(TOP)/route.hash
@@ -84,7 +85,7 @@ $(TOP)/routed.odb $(TOP)/routed.def $(TOP)/routed.spef $(TOP)/droute.odb &: $(TO
 # a clean routed top is taken on unchanged as the final database
 top-eco: $(TOP)/final.odb
 
-$(TOP)/eco.hash: FORCE $(TOP)/droute.odb $(TOP)/routed.odb $(TOP)/routed.def $(TOP)/routed.spef flow/dsv_top/eco.tcl \
+$(TOP)/eco.hash: FORCE $(TOP_VIEWS) $(TOP)/droute.odb $(TOP)/routed.odb $(TOP)/routed.def $(TOP)/routed.spef flow/dsv_top/eco.tcl \
   $(TOP_SETUP) $(COMMON_OPENROAD) flow/common/timing.tcl
 	$(call hash_inputs,$(filter-out FORCE,$^))
 
@@ -95,7 +96,7 @@ $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.spef &: $(TOP)/eco.hash
 # Threshold-voltage swap on the paths and nets still over a limit, wires unchanged
 top-vt: $(TOP)/vt.odb
 
-$(TOP)/vt.hash: FORCE $(TOP)/final.odb $(TOP)/final.spef flow/dsv_top/vt.tcl $(TOP_SETUP) $(COMMON_OPENROAD) flow/common/timing.tcl
+$(TOP)/vt.hash: FORCE $(TOP_VIEWS) $(TOP)/final.odb $(TOP)/final.spef flow/dsv_top/vt.tcl $(TOP_SETUP) $(COMMON_OPENROAD) flow/common/timing.tcl
 	$(call hash_inputs,$(filter-out FORCE,$^))
 
 $(TOP)/vt.odb $(TOP)/vt.def &: $(TOP)/vt.hash
@@ -105,7 +106,7 @@ $(TOP)/vt.odb $(TOP)/vt.def &: $(TOP)/vt.hash
 # Buffers on the nets still over the slew limit, only those routed again
 top-fix: $(TOP)/fix.odb
 
-$(TOP)/fix.hash: FORCE $(TOP)/vt.odb $(TOP)/vt.def $(TOP)/final.spef flow/dsv_top/fix.tcl $(TOP_SETUP) $(COMMON_OPENROAD) \
+$(TOP)/fix.hash: FORCE $(TOP_VIEWS) $(TOP)/vt.odb $(TOP)/vt.def $(TOP)/final.spef flow/dsv_top/fix.tcl $(TOP_SETUP) $(COMMON_OPENROAD) \
   flow/common/timing.tcl
 	$(call hash_inputs,$(filter-out FORCE,$^))
 
@@ -127,7 +128,7 @@ $(TOP)/final.gds $(TOP)/dsv_top.png &: $(TOP)/finish.hash
 # Hand-off views, one corner a session
 top-views: $(TOP)/views/dsv_top_ss.lib $(TOP)/views/dsv_top_tt.lib $(TOP)/views/dsv_top_ff.lib $(TOP)/views/dsv_top.gds
 
-$(TOP)/views.hash: FORCE $(TOP)/fix.odb flow/common/views.tcl $(TOP_SETUP) $(COMMON_OPENROAD)
+$(TOP)/views.hash: FORCE $(TOP_VIEWS) $(TOP)/fix.odb flow/common/views.tcl $(TOP_SETUP) $(COMMON_OPENROAD)
 	$(call hash_inputs,$(filter-out FORCE,$^))
 
 $(TOP)/views/dsv_top_ss.lib $(TOP)/views/dsv_top_ss.spef $(TOP)/views/dsv_top.lef \
