@@ -13,16 +13,16 @@ dsv_tile,synth_cells,27698
 dsv_tile,timed_endpoints,17037
 dsv_tile,wire_length_um,100074
 dsv_top,bench_segment_cycles,256
-dsv_top,cell_area_um2,6497.23
+dsv_top,cell_area_um2,6651.72
 dsv_top,core_area_um2,109064
 dsv_top,die_area_um2,109064
 dsv_top,excepted_endpoints,5016
 dsv_top,exceptions,8
-dsv_top,hold_slack_ns,0.006676
+dsv_top,hold_slack_ns,0.004074
 dsv_top,max_delays_ns,10.941
 dsv_top,period_ns,0.941
-dsv_top,power_mw,112.001
-dsv_top,setup_slack_ns,-0.007289
+dsv_top,power_mw,112.324
+dsv_top,setup_slack_ns,0.004797
 dsv_top,synth_cells,40450
 dsv_top,timed_endpoints,47851
-dsv_top,wire_length_um,697286
+dsv_top,wire_length_um,701487
