@@ -176,6 +176,17 @@ estimates.
      - fail (corner spacing, 7 wires missing from the GDS)
      - top 48,492 and 555 new
      - 109,064 die
+   * - :doc:`top-closure-4`
+     - 112b7df (flow at 8723fca)
+     - dsv_top, from placement
+     - full sign-off; SIGNOFF OPEN (mutants, equiv, rtl)
+     - +4.8 (estimate)
+     - 0
+     - +4.1 (FF)
+     - 0
+     - pass
+     - top 49,727
+     - 109,064 die
    * - :doc:`flat-timing-1`
      - a231afd
      - both

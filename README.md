@@ -11,29 +11,26 @@ SRAMs and eight copies of a hardened convolution tile, `dsv_tile`.
 ![Placed top level: eight tiles in two rows around the SRAM band](doc/images/dsv_top_place.png)
 
 **Status: not signed off.** The tile `dsv_tile` passes a whole `signoff
-run` (SIGNOFF PASS, run top-closure-2). The top level was built again from a
-clean build folder (commit 8ed236c, the slew fix stage at dbbccc3), without
-the mirroring step that had made earlier builds differ; two such builds gave
-the same databases up to the clock tree. The top misses setup at SS by
-7.3 ps on one endpoint (the input port `report_ready`) and has one pin
-2.6 ps over the slew limit; hold, DRC, LVS and IR pass. Its full `signoff
-run` ends in SIGNOFF OPEN (run top-closure-2, the second full run; a first
-one, started before the rows for those two misses were in
-`signoff/pending`, ended in SIGNOFF FAIL on them). equiv
-and rtl keep the 16 tile `scan_in` pins (a tool row) and 48 undecided
-registers, and the mutant check catches 25 of 30 against 85%. Every miss
-stands in `signoff/pending` with its figure. The RTL is frozen at commit
-4bc24f6.
+run` (SIGNOFF PASS, run top-closure-2). The top level was built again from
+placement with a slew limit on the input pins of the tile's timing views
+(run top-closure-4, commit 8723fca). Its full `signoff run` ends in SIGNOFF
+OPEN with setup +4.8 ps at SS, hold +4.1 ps at FF, no pin over the slew
+limit, and DRC, LVS and IR passed. What stays open is what `signoff/pending`
+lists: equiv and rtl keep the 16 tile `scan_in` pins (a tool row) and 48
+undecided registers, and the mutant check catches 25 of 30 against 85%; the
+five survivors cannot reach `dsv_top`'s ports, as the mutants row explains.
+Beside sign-off, flat timing misses hold at FF by 0.5 ps on three inputs of
+the shot port, and the top's and the whole design's cell counts are over
+their plans. The RTL is frozen at commit 4bc24f6.
 
-The top's input pins of the tiles carry slews of up to 815.6 ps at SS
-(566 pins over 320 ps; 570 pins in the flat view), which neither the top's repair nor `signoff` sees,
-because the tile's timing view gives its pins no slew limit. Flat timing
-reports them (run top-closure-3). A trial trim stage after the slew fix stage
-took them to 23 pins and mended the `report_ready` path, but the full
-detailed route that every ECO on this top has needed (DRT-1231) left new
-setup and slew misses and corner-spacing faults, so it was taken out again
-(run top-closure-3). The five surviving mutants at the top cannot reach
-`dsv_top`'s ports, as the mutants row in `signoff/pending` explains.
+Before that build, 566 of the tiles' input pins at the top were over the
+320 ps slew limit at SS (worst 815.6 ps), unseen by the top's repair and by
+`signoff`, because `write_timing_model` gives the tile's pins no slew limit
+(run top-closure-3). `flow/common/views.tcl` now gives every input of the
+tile's Liberty the kit's `default_max_transition`. Every ECO on the routed
+top still ends in a full detailed route, since the incremental route stops
+with DRT-1231 on a scan-enable pin (run top-closure-4 gives the cause
+found in the router's source).
 
 The earlier top, which passed setup by 1.0 ps (run top-closure-1), rested
 on one of the two placements that the mirroring step chose at random and did
@@ -47,23 +44,23 @@ SRAMs' typical views, so they are estimates. Run records are in `runs/`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS | 941 ps, slack >= 0 | tile +15.8 ps; top -7.3 ps in sign-off (-35.7 ps routed, -7.2 ps after the repair and threshold-voltage stages, -7.6 ps after the slew fix's route in the flow; +3.2 ps in flat timing), open; the earlier build's +1.0 ps did not repeat | top-closure-2 (8ed236c, dbbccc3); top-closure-1, release-1 |
-| Hold at SS and FF | slack >= 0 with 8 ps uncertainty | tile +9.3 ps at FF; top +19.7 ps at SS, +6.7 ps at FF in sign-off, +3.1 ps at FF flat | top-closure-2 |
-| Slew | Liberty's 320 ps | tile met; top 1 pin over in sign-off, open (35 pins over after the route, 4 after the repair, 3 buffered by the fix stage, 1 new after its full route: wire15538/A, 322.6 ps in the flow); 566 tile input pins over 320 ps at the top (worst 815.6 ps), not seen by sign-off, open | top-closure-2, top-closure-3 |
+| Core clock, setup at SS | 941 ps, slack >= 0 | tile +15.8 ps; top +4.8 ps in sign-off (-33.2 ps routed, -1.2 ps after the repair stage, +4.8 ps after the threshold-voltage and slew fix stages; +4.8 ps in flat timing) | top-closure-4 (8723fca); tile top-closure-2 |
+| Hold at SS and FF | slack >= 0 with 8 ps uncertainty | tile +9.3 ps at FF; top +4.1 ps at FF in sign-off (+18.3 ps at SS in the flow); flat timing +3.9 ps at SS, -0.5 ps at FF on three shot-port inputs, open | top-closure-4 |
+| Slew | Liberty's 320 ps | tile met; top 0 pins over in sign-off and in flat timing, the tiles' inputs included (7 after the route, 1 after the repair, buffered by the fix stage) | top-closure-4 |
 | Throughput | 256 cycles per segment | 256 (`bench_segment_cycles`) | function-1 (d0f4788) |
 | Tile cells | about 27,000 placed | 27,896 placed, 30,623 routed (+13.4%) | top-closure-2 |
-| Top's own cells | about 42,000 placed (corrected from 18,000) | 43,014 placed, 48,492 routed (+15.5%, outside the 15% band) | top-closure-2 |
-| Whole design | about 234,000 placed | 293,476 routed (+25.4%, missed; most of the excess is hold buffers on the tiles' scan paths) | `make check-cells-final`, top-closure-2 |
-| SLVT share | at most 32% of cells | tile 11.7%, top 16.0%, whole 12.5% | `make check-cells-final`, top-closure-2 |
+| Top's own cells | about 42,000 placed (corrected from 18,000) | 43,659 placed, 49,727 routed (+18.4%, outside the 15% band, missed) | top-closure-4 |
+| Whole design | about 234,000 placed | 294,711 routed (+25.9%, missed; most of the excess is hold buffers on the tiles' scan paths) | `make check-cells-final`, top-closure-4 |
+| SLVT share | at most 32% of cells | tile 11.7%, top 16.1%, whole 12.5% | `make check-cells-final`, top-closure-4 |
 | Tile utilization | 58% on the final database | 58.3% routed | `make check-routed`, top-closure-2 |
 | Tile static IR drop | 1.0% (tile share of 3%) | 0.16% VDD, 0.17% VSS | top-closure-2 |
-| Top static IR drop | 2.0% (top share of 3%) with the bump model | 0.89% VDD, 0.94% VSS at TT (sign-off, estimate on the SRAMs' stated power) | top-closure-2 |
-| Skew through the hierarchy | 100 ps between registers that share a path | 49.8 ps at SS, 29.4 ps at FF (flat timing) | top-closure-2 |
-| Insertion delay | balanced tiles and top | top registers 402.4 ps mean at SS (70.1 ps spread), SRAMs 404.8 ps, tiles' registers 371.4 to 388.2 ps mean (flat timing) | top-closure-2 |
-| Scan | 16 chains through the tiles, lockup latches | 16 chains of 1,819 and 1,820 flops shift clean, 29,107 scan flops; the self-test with one link cut fails chain 5 only | top-closure-2 (self-test in top-closure-1) |
-| Mutants | 85% of 30, 70% of 20 in control | tile 96.7% and 95%; top 83.3% (open, the same five survivors) and 100% | function-2 (7b2f0c3), top-closure-2 |
+| Top static IR drop | 2.0% (top share of 3%) with the bump model | 0.94% on the worst rail at TT (sign-off, estimate on the SRAMs' stated power) | top-closure-4 |
+| Skew through the hierarchy | 100 ps between registers that share a path | 51.9 ps at SS, 36.7 ps at FF (flat timing) | top-closure-4 |
+| Insertion delay | balanced tiles and top | top registers 403.0 ps mean at SS (62.9 ps spread), SRAMs 404.6 ps, tiles' registers 374.3 to 390.6 ps mean (flat timing) | top-closure-4 |
+| Scan | 16 chains through the tiles, lockup latches | 16 chains of 1,819 and 1,820 flops shift clean, 29,107 scan flops; the self-test with one link cut fails chain 5 only | top-closure-4 |
+| Mutants | 85% of 30, 70% of 20 in control | tile 96.7% and 95%; top 83.3% (open, the same five survivors) and 100% | function-2 (7b2f0c3), top-closure-4 |
 | Coverage | 90% of lines and branches | passed at both levels, run in CI | function-2 |
-| DRC and LVS | no class beyond a stock block's | tile passed; top LVS passed, DRC passed (228 windows) | top-closure-2 |
+| DRC and LVS | no class beyond a stock block's | tile passed; top LVS passed, DRC passed (228 windows) | top-closure-4 |
 
 The die is 375.408 x 290.520 um (109,064 um2) and the tile 85.104 x 85.320 um
 (7,261 um2), the outline that 58% tile utilization gives.
@@ -136,8 +133,13 @@ empty build folder at eight threads: the tile about 15 minutes to its views
 and 9 minutes of sign-off; the top's stages about 4 hours when run
 through (global route stage 37 min, detailed route 62 min, the ECO's route
 59 min, the slew fix's full route 62 min); the top's sign-off 34 minutes at 12 jobs, with the project's
-checks beside it (about 10 minutes). The top's detailed route needs about
-26 GB, so run it with nothing else large beside it.
+checks beside it (about 10 minutes). In run top-closure-4 the top's stages
+from placement to the views took 3 h 47 min (detailed route 60 min, the
+ECO's route 54 min, the slew fix's full route 53 min) and its sign-off 38
+minutes at 12 jobs, run alone. The top's detailed route needs about 26 GB,
+and the top's sign-off process up to 15 GB: started beside the project's
+checks it was stopped by the out-of-memory killer, so run each with
+nothing else large beside it.
 
 `build/` holds every result. Stages rerun when the sha256 of their inputs
 changes, and `THREADS` (default 8) is pinned. The flow no longer runs the
