@@ -66,9 +66,10 @@ DRT-1231
 The router's source (``FlexDRWorker::initNet_term_helper``) raises
 DRT-1231 when none of a pin's access points lies inside the route box of
 the worker that handles it. In an incremental route a worker takes the
-terminals of a net from the net's existing wires, so a pin whose wire
+terminals of a net from the net's existing wires. A pin whose wire
 reaches it inside one worker while all its access points lie in the next
-one stops the route. Both pins seen so far are scan-enable pins of
+one would stop the route in this way; that reading fits what was seen but
+was not traced in the router. Both pins seen so far are scan-enable pins of
 ``DFFE`` array flops with a routed wire.
 
 A session on a copy of the fix stage's database of :doc:`top-closure-2`,
