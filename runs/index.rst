@@ -187,6 +187,17 @@ estimates.
      - pass
      - top 49,727
      - 109,064 die
+   * - :doc:`top-closure-5`
+     - 58d6a62 and the trial patch
+     - dsv_top, slew fix stage
+     - port hold buffers; flat hold met, setup lost; not kept
+     - -0.5 (estimate)
+     - -0.5
+     - +3.9 (FF)
+     - n/a
+     - 0 router violations
+     - top 49,740
+     - 109,064 die
    * - :doc:`flat-timing-1`
      - a231afd
      - both

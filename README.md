@@ -21,7 +21,10 @@ undecided registers, and the mutant check catches 25 of 30 against 85%; the
 five survivors cannot reach `dsv_top`'s ports, as the mutants row explains.
 Beside sign-off, flat timing misses hold at FF by 0.5 ps on three inputs of
 the shot port, and the top's and the whole design's cell counts are over
-their plans. The RTL is frozen at commit 4bc24f6.
+their plans. A trial that put delay buffers behind 12 input ports met that
+hold flat (+3.9 ps at FF), but the full detailed route that its ECO needed
+moved setup on the halo SRAM loop to -0.5 ps, so it was not kept (run
+top-closure-5). The RTL is frozen at commit 4bc24f6.
 
 Before that build, 566 of the tiles' input pins at the top were over the
 320 ps slew limit at SS (worst 815.6 ps), unseen by the top's repair and by
@@ -30,7 +33,8 @@ Before that build, 566 of the tiles' input pins at the top were over the
 tile's Liberty the kit's `default_max_transition`. Every ECO on the routed
 top still ends in a full detailed route, since the incremental route stops
 with DRT-1231 on a scan-enable pin (run top-closure-4 gives the cause
-found in the router's source).
+found in the router's source). Taking the named pins' nets off as well
+left 31 router violations after 64 iterations (run top-closure-5).
 
 The earlier top, which passed setup by 1.0 ps (run top-closure-1), rested
 on one of the two placements that the mirroring step chose at random and did
@@ -45,7 +49,7 @@ SRAMs' typical views, so they are estimates. Run records are in `runs/`.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, setup at SS | 941 ps, slack >= 0 | tile +15.8 ps; top +4.8 ps in sign-off (-33.2 ps routed, -1.2 ps after the repair stage, +4.8 ps after the threshold-voltage and slew fix stages; +4.8 ps in flat timing) | top-closure-4 (8723fca); tile top-closure-2 |
-| Hold at SS and FF | slack >= 0 with 8 ps uncertainty | tile +9.3 ps at FF; top +4.1 ps at FF in sign-off (+18.3 ps at SS in the flow); flat timing +3.9 ps at SS, -0.5 ps at FF on three shot-port inputs, open | top-closure-4 |
+| Hold at SS and FF | slack >= 0 with 8 ps uncertainty | tile +9.3 ps at FF; top +4.1 ps at FF in sign-off (+18.3 ps at SS in the flow); flat timing +3.9 ps at SS, -0.5 ps at FF on three shot-port inputs, open (port buffers gave +3.9 ps at FF and +17.0 ps at SS but cost setup, -0.5 ps, and were not kept) | top-closure-4; top-closure-5 |
 | Slew | Liberty's 320 ps | tile met; top 0 pins over in sign-off and in flat timing, the tiles' inputs included (7 after the route, 1 after the repair, buffered by the fix stage) | top-closure-4 |
 | Throughput | 256 cycles per segment | 256 (`bench_segment_cycles`) | function-1 (d0f4788) |
 | Tile cells | about 27,000 placed | 27,896 placed, 30,623 routed (+13.4%) | top-closure-2 |
@@ -128,7 +132,8 @@ synthesized netlist.
 | `make signoff` | both levels from RTL to GDS, both sign-off runs and every check above, timed in `build/signoff/summary.txt` |
 
 `make signoff` has not yet come through in one piece from a clean
-checkout. In run top-closure-2 its steps were run one after another from an
+checkout. It runs the tile's sign-off (four jobs) beside the top's build,
+and the top's sign-off alone at `SIGNOFF_JOBS` jobs (12 unless set). In run top-closure-2 its steps were run one after another from an
 empty build folder at eight threads: the tile about 15 minutes to its views
 and 9 minutes of sign-off; the top's stages about 4 hours when run
 through (global route stage 37 min, detailed route 62 min, the ECO's route
