@@ -198,6 +198,17 @@ estimates.
      - 0 router violations
      - top 49,740
      - 109,064 die
+   * - :doc:`top-closure-5` (sign-off)
+     - fb37bbe and the held scan_in pins
+     - dsv_top
+     - full sign-off; SIGNOFF OPEN (mutants)
+     - +4.8 (estimate)
+     - 0
+     - +4.1 (FF)
+     - 0
+     - pass
+     - top 49,727
+     - 109,064 die
    * - :doc:`flat-timing-1`
      - a231afd
      - both

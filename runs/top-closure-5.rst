@@ -113,6 +113,43 @@ the run was stopped. It starts from the same netlist and placement as the
 first run's full route, so the same result was expected, and it was not
 run out.
 
+Equivalence with the tiles' scan inputs held
+--------------------------------------------
+
+The equiv and rtl rows of ``signoff/pending`` stood as a tool row, since
+``[[inserted]] ports`` takes only ports of ``dsv_top``. The ``hold`` key of
+``[[inserted]]`` takes instance pins as well. In the tile the ``scan_in``
+pins reach only the SI pins of its chains' first flops, which ``scan_en``
+at 0 deselects, and the RTL does not read them. With
+``"g_tile*.u_tile/scan_in*" = 0`` held beside ``scan_en = 0`` in
+``signoff/dsv_top.toml``:
+
+.. code-block:: text
+
+   signoff run --only equiv          PASS equiv 6 of 6 (40 s)
+   signoff run --only rtl,gatesim    PASS rtl 7 of 7 (133 s): 48 of 22,801 compare
+                                     points rest on 20,000 random cycles
+                                     (bit 10 of u_rasterizer.engine_row_dose and
+                                     prepared_row_dose); PASS gatesim 18 of 18
+
+The three rows left ``signoff/pending``; the mutants row stays. The full
+run on the top of :doc:`top-closure-4` with this configuration
+(``signoff run signoff/dsv_top.toml -j 12 --record``, about 40 minutes, alone):
+
+.. code-block:: text
+
+   SIGNOFF OPEN dsv_top (not signed off): 29 passed; open: mutants;
+     not applicable: frozen, antenna, faults, record
+   PASS  slack        54 of 54, setup_slack_ns=0.004797 hold_slack_ns=0.004074
+   PASS  equiv 6 of 6, rtl 7 of 7, gatesim 18 of 18
+   PASS  lvs 7 of 7, drc 3 of 3 (228 of 1140 windows), routing 5 of 5, ir 2 of 2
+   OPEN  mutants      24 of 30 (80%, at least 85), 1 proved equivalent, 1 set aside
+
+Mutant 23 (tile 5, lane 1, the horizontal stage's ``out_valid`` stuck at 1
+in ``busy``) survived this time, beside the five of :doc:`top-closure-4`.
+It only holds that lane's clock gate open; the same change in the vertical
+stage (mutant 1) was proved equivalent in the same run.
+
 Result
 ------
 

@@ -120,10 +120,10 @@ names = ["scan_lockup_*"]
 reason = "each top chain ends in a lockup latch before it enters a tile, whose flops are clocked later"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "g_tile*.u_tile/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow replaces every flop by a scan flop and stitches the chains after placement"
+reason = "the flow replaces every flop by a scan flop and stitches the chains after placement; the RTL joins each tile's scan_in pins to the top's scan_in ports and the stitch feeds them from a lockup latch instead; in the tile they reach only the SI pins of its chains' first flops, which scan_en at 0 deselects, so both netlists are compared with them at 0, and scripts/scan_shift.sh shifts every chain through them"
 
 # Bump feed points as the power grid stage wrote them
 [[rebuilt]]

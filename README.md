@@ -15,10 +15,13 @@ run` (SIGNOFF PASS, run top-closure-2). The top level was built again from
 placement with a slew limit on the input pins of the tile's timing views
 (run top-closure-4, commit 8723fca). Its full `signoff run` ends in SIGNOFF
 OPEN with setup +4.8 ps at SS, hold +4.1 ps at FF, no pin over the slew
-limit, and DRC, LVS and IR passed. What stays open is what `signoff/pending`
-lists: equiv and rtl keep the 16 tile `scan_in` pins (a tool row) and 48
-undecided registers, and the mutant check catches 25 of 30 against 85%; the
-five survivors cannot reach `dsv_top`'s ports, as the mutants row explains.
+limit, and DRC, LVS, IR, equiv and rtl passed (run top-closure-5, 29
+checks passed). What stays open is what `signoff/pending` lists: the
+mutant check catches 24 of 30 against 85% (25 in the run before); the
+survivors cannot reach `dsv_top`'s ports, as the mutants row explains.
+equiv and rtl pass since the sign-off configuration holds the tiles'
+`scan_in` pins at 0 beside `scan_en`, where they had counted as 16 differing
+macro inputs.
 Beside sign-off, flat timing misses hold at FF by 0.5 ps on three inputs of
 the shot port, and the top's and the whole design's cell counts are over
 their plans. A trial that put delay buffers behind 12 input ports met that
@@ -62,7 +65,7 @@ SRAMs' typical views, so they are estimates. Run records are in `runs/`.
 | Skew through the hierarchy | 100 ps between registers that share a path | 51.9 ps at SS, 36.7 ps at FF (flat timing) | top-closure-4 |
 | Insertion delay | balanced tiles and top | top registers 403.0 ps mean at SS (62.9 ps spread), SRAMs 404.6 ps, tiles' registers 374.3 to 390.6 ps mean (flat timing) | top-closure-4 |
 | Scan | 16 chains through the tiles, lockup latches | 16 chains of 1,819 and 1,820 flops shift clean, 29,107 scan flops; the self-test with one link cut fails chain 5 only | top-closure-4 |
-| Mutants | 85% of 30, 70% of 20 in control | tile 96.7% and 95%; top 83.3% (open, the same five survivors) and 100% | function-2 (7b2f0c3), top-closure-4 |
+| Mutants | 85% of 30, 70% of 20 in control | tile 96.7% and 95%; top 80.0% (open, six survivors; 83.3% in top-closure-4) and 100% | function-2 (7b2f0c3), top-closure-5 |
 | Coverage | 90% of lines and branches | passed at both levels, run in CI | function-2 |
 | DRC and LVS | no class beyond a stock block's | tile passed; top LVS passed, DRC passed (228 windows) | top-closure-4 |
 
