@@ -162,7 +162,7 @@ check-cells: $(TILE)/place.odb
 	env CELL_DATABASES="$(TILE)/place.odb $(wildcard build/dsv_top/place.odb)" $(OPENROAD_RUN) scripts/cell_report.tcl
 
 # The same on both final databases, the whole design's count among them
-check-cells-final: $(TILE)/final.odb build/dsv_top/fix.odb
+check-cells-final: $(TILE)/final.odb build/dsv_top/hold.odb
 	env CELL_DATABASES="$^" $(OPENROAD_RUN) scripts/cell_report.tcl
 
 # Both levels from RTL to GDS, sign-off and the project's own checks, timed

@@ -1,6 +1,9 @@
 # Flat timing across the hierarchy
 
 source flow/common/kit.tcl
+# The top's netlist holds RVT cells from its hold stage
+source flow/common/kit_rvt.tcl
+kit_add_rvt
 
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)

@@ -9,7 +9,7 @@ tile_views = "build/dsv_tile/views"
 
 [files]
 synth = "build/dsv_top/synth.v"
-odb = "build/dsv_top/fix.odb"
+odb = "build/dsv_top/hold.odb"
 gds = "build/dsv_top/final.gds"
 
 # Modes

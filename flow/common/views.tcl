@@ -9,6 +9,11 @@ set corner $::env(CORNER)
 set stage $::env(STAGE)
 source flow/common/open.tcl
 source flow/common/report.tcl
+# The top's hold stage puts RVT cells in
+if {$stage eq "hold"} {
+  source flow/common/kit_rvt.tcl
+  kit_add_rvt
+}
 set name [string tolower $corner]
 set views_dir $build_dir/views
 file mkdir $views_dir
@@ -20,7 +25,7 @@ set ::clock_tree_built [expr {$stage ni {floorplan place}}]
 flow_open $stage $corner
 
 # Take wire parasitics from extraction once routed, else from placement
-if {$stage in {final eco vt fix}} {
+if {$stage in {final eco vt fix hold}} {
   extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
   write_spef $views_dir/${design}_$name.spef
   read_spef $views_dir/${design}_$name.spef
@@ -77,7 +82,7 @@ set lines [list \
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
   puts "views: wrote $views_dir/$design.lef"
-  if {$stage in {final eco vt fix}} {
+  if {$stage in {final eco vt fix hold}} {
     write_verilog $views_dir/$design.v
     puts "views: wrote $views_dir/$design.v"
     set ::timing_model 0

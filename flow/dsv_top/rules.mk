@@ -6,7 +6,7 @@ TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("desig
 # Every stage that times the top reads the tile views, so they count in each stage hash.
 TOP_VIEWS = $(TILE)/views/dsv_tile.lef $(TILE)/views/dsv_tile_ss.lib $(TILE)/views/dsv_tile_ff.lib
 
-.PHONY: top-signoff check-flat-timing check-scan check-scan-selftest top top-synth top-floorplan top-pdn top-place top-clock top-groute top-route top-eco top-vt top-fix top-gds top-views top-early
+.PHONY: top-signoff check-flat-timing check-scan check-scan-selftest top top-synth top-floorplan top-pdn top-place top-clock top-groute top-route top-eco top-vt top-fix top-hold top-gds top-views top-early
 
 top: top-views $(TOP)/summary.txt
 top-synth: $(TOP)/synth.v
@@ -114,11 +114,22 @@ $(TOP)/fix.odb $(TOP)/fix.def $(TOP)/fix.spef &: $(TOP)/fix.hash
 	$(call logged,$(TOP)/fix.log,$(OPENROAD_RUN) flow/dsv_top/fix.tcl)
 	@head -n 24 $(TOP)/fix.rpt | tail -n +3
 
+# Hold margin on the input ports' paths for flat timing: LVT and SLVT to RVT, wires unchanged
+top-hold: $(TOP)/hold.odb
+
+$(TOP)/hold.hash: FORCE $(TOP_VIEWS) $(TOP)/fix.odb $(TOP)/fix.spef flow/dsv_top/hold.tcl flow/common/kit_rvt.tcl $(TOP_SETUP) \
+  $(COMMON_OPENROAD) flow/common/timing.tcl
+	$(call hash_inputs,$(filter-out FORCE,$^))
+
+$(TOP)/hold.odb $(TOP)/hold.def &: $(TOP)/hold.hash
+	$(call logged,$(TOP)/hold.log,$(OPENROAD_RUN) flow/dsv_top/hold.tcl)
+	@head -n 26 $(TOP)/hold.rpt | tail -n +3
+
 # GDS with the tiles' layouts, and the picture
 top-gds: $(TOP)/final.gds
 
-$(TOP)/finish.hash: FORCE $(TOP)/fix.def $(TILE)/views/dsv_tile.gds flow/dsv_top/finish.tcl flow/dsv_top/setup.tcl \
-  flow/common/kit.tcl flow/common/stream.py flow/common/picture.py
+$(TOP)/finish.hash: FORCE $(TOP)/hold.def $(TILE)/views/dsv_tile.gds flow/dsv_top/finish.tcl flow/dsv_top/setup.tcl \
+  flow/common/kit.tcl flow/common/kit_rvt.tcl flow/common/stream.py flow/common/picture.py
 	$(call hash_inputs,$(filter-out FORCE,$^))
 
 $(TOP)/final.gds $(TOP)/dsv_top.png &: $(TOP)/finish.hash
@@ -128,21 +139,21 @@ $(TOP)/final.gds $(TOP)/dsv_top.png &: $(TOP)/finish.hash
 # Hand-off views, one corner a session
 top-views: $(TOP)/views/dsv_top_ss.lib $(TOP)/views/dsv_top_tt.lib $(TOP)/views/dsv_top_ff.lib $(TOP)/views/dsv_top.gds
 
-$(TOP)/views.hash: FORCE $(TOP_VIEWS) $(TOP)/fix.odb flow/common/views.tcl $(TOP_SETUP) $(COMMON_OPENROAD)
+$(TOP)/views.hash: FORCE $(TOP_VIEWS) $(TOP)/hold.odb flow/common/views.tcl flow/common/kit_rvt.tcl $(TOP_SETUP) $(COMMON_OPENROAD)
 	$(call hash_inputs,$(filter-out FORCE,$^))
 
 $(TOP)/views/dsv_top_ss.lib $(TOP)/views/dsv_top_ss.spef $(TOP)/views/dsv_top.lef \
   $(TOP)/views/dsv_top.v $(TOP)/views/dsv_top.sdc &: $(TOP)/views.hash
 	@mkdir -p $(@D)
-	$(call logged,$(TOP)/views_ss.log,env LEVEL=dsv_top CORNER=SS STAGE=fix $(OPENROAD_RUN) flow/common/views.tcl)
+	$(call logged,$(TOP)/views_ss.log,env LEVEL=dsv_top CORNER=SS STAGE=hold $(OPENROAD_RUN) flow/common/views.tcl)
 
 $(TOP)/views/dsv_top_ff.lib $(TOP)/views/dsv_top_ff.spef &: $(TOP)/views.hash
 	@mkdir -p $(@D)
-	$(call logged,$(TOP)/views_ff.log,env LEVEL=dsv_top CORNER=FF STAGE=fix $(OPENROAD_RUN) flow/common/views.tcl)
+	$(call logged,$(TOP)/views_ff.log,env LEVEL=dsv_top CORNER=FF STAGE=hold $(OPENROAD_RUN) flow/common/views.tcl)
 
 $(TOP)/views/dsv_top_tt.lib $(TOP)/views/dsv_top_tt.spef &: $(TOP)/views.hash
 	@mkdir -p $(@D)
-	$(call logged,$(TOP)/views_tt.log,env LEVEL=dsv_top CORNER=TT STAGE=fix $(OPENROAD_RUN) flow/common/views.tcl)
+	$(call logged,$(TOP)/views_tt.log,env LEVEL=dsv_top CORNER=TT STAGE=hold $(OPENROAD_RUN) flow/common/views.tcl)
 
 $(TOP)/views/dsv_top.gds: $(TOP)/final.gds
 	@mkdir -p $(@D)
@@ -150,8 +161,8 @@ $(TOP)/views/dsv_top.gds: $(TOP)/final.gds
 
 # Stage figures in one file
 $(TOP)/summary.txt: $(TOP)/synth.v $(TOP)/floorplan.odb $(TOP)/pdn.odb $(TOP)/place.odb $(TOP)/clock.odb \
-  $(TOP)/groute.odb $(TOP)/fix.odb $(TOP)/final.gds $(TOP)/views/dsv_top_ss.lib $(TOP)/views/dsv_top_ff.lib
-	@for report in synth floorplan pdn place clock groute route eco vt fix views/dsv_top_ss views/dsv_top_ff; do \
+  $(TOP)/groute.odb $(TOP)/hold.odb $(TOP)/final.gds $(TOP)/views/dsv_top_ss.lib $(TOP)/views/dsv_top_ff.lib
+	@for report in synth floorplan pdn place clock groute route eco vt fix hold views/dsv_top_ss views/dsv_top_ff; do \
 	  cat $(TOP)/$$report.rpt; echo; done > $@
 	@grep -h '^stream:' $(TOP)/finish.log >> $@
 	@echo "wrote $@"
