@@ -209,6 +209,17 @@ estimates.
      - pass
      - top 49,727
      - 109,064 die
+   * - :doc:`top-closure-6`
+     - aeae8e7
+     - dsv_top, hold stage and full sign-off
+     - 22 cells to RVT, wires unchanged; flat hold met; SIGNOFF OPEN (mutants)
+     - +4.8 (estimate)
+     - 0
+     - +4.1 (FF)
+     - 0
+     - pass
+     - top 49,727
+     - 109,064 die
    * - :doc:`flat-timing-1`
      - a231afd
      - both

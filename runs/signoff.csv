@@ -21,7 +21,7 @@ dsv_top,exceptions,8
 dsv_top,hold_slack_ns,0.004074
 dsv_top,max_delays_ns,10.941
 dsv_top,period_ns,0.941
-dsv_top,power_mw,112.324
+dsv_top,power_mw,112.323
 dsv_top,setup_slack_ns,0.004797
 dsv_top,synth_cells,40450
 dsv_top,timed_endpoints,47851

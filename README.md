@@ -11,23 +11,19 @@ SRAMs and eight copies of a hardened convolution tile, `dsv_tile`.
 ![Placed top level: eight tiles in two rows around the SRAM band](doc/images/dsv_top_place.png)
 
 **Status: not signed off.** The tile `dsv_tile` passes a whole `signoff
-run` (SIGNOFF PASS, run top-closure-2). The top level was built again from
-placement with a slew limit on the input pins of the tile's timing views
-(run top-closure-4, commit 8723fca). Its full `signoff run` ends in SIGNOFF
-OPEN with setup +4.8 ps at SS, hold +4.1 ps at FF, no pin over the slew
-limit, and DRC, LVS, IR, equiv and rtl passed (run top-closure-5, 29
-checks passed). What stays open is what `signoff/pending` lists: the
-mutant check catches 24 of 30 against 85% (25 in the run before); the
-survivors cannot reach `dsv_top`'s ports, as the mutants row explains.
-equiv and rtl pass since the sign-off configuration holds the tiles'
-`scan_in` pins at 0 beside `scan_en`, where they had counted as 16 differing
-macro inputs.
-Beside sign-off, flat timing misses hold at FF by 0.5 ps on three inputs of
-the shot port, and the top's and the whole design's cell counts are over
-their plans. A trial that put delay buffers behind 12 input ports met that
-hold flat (+3.9 ps at FF), but the full detailed route that its ECO needed
-moved setup on the halo SRAM loop to -0.5 ps, so it was not kept (run
-top-closure-5). The RTL is frozen at commit 4bc24f6.
+run` (SIGNOFF PASS, run top-closure-2). The top level is the one built from
+placement in run top-closure-4 (commit 8723fca), with one stage added after
+its slew fix: the hold stage swaps 22 cells on the input ports' hold paths
+from LVT to RVT, which moves no wire (run top-closure-6, commit aeae8e7).
+Its full `signoff run` ends in SIGNOFF OPEN with setup +4.8 ps at SS, hold
++4.1 ps at FF, no pin over the slew limit, and DRC, LVS, IR, equiv and rtl
+passed (29 checks passed). What stays open is what `signoff/pending` lists:
+the mutant check catches 25 of 30 against 85% (24 and 25 in the two runs
+before); the survivors cannot reach `dsv_top`'s ports, as the mutants row
+explains. Flat timing across the hierarchy now meets setup and hold in every
+mode at both corners (+4.8 ps setup at SS, +4.1 ps hold at FF; -0.5 ps at FF
+on three shot-port inputs before the hold stage). The top's and the whole
+design's cell counts are over their plans. The RTL is frozen at commit 4bc24f6.
 
 Before that build, 566 of the tiles' input pins at the top were over the
 320 ps slew limit at SS (worst 815.6 ps), unseen by the top's repair and by
@@ -51,8 +47,8 @@ SRAMs' typical views, so they are estimates. Run records are in `runs/`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS | 941 ps, slack >= 0 | tile +15.8 ps; top +4.8 ps in sign-off (-33.2 ps routed, -1.2 ps after the repair stage, +4.8 ps after the threshold-voltage and slew fix stages; +4.8 ps in flat timing) | top-closure-4 (8723fca); tile top-closure-2 |
-| Hold at SS and FF | slack >= 0 with 8 ps uncertainty | tile +9.3 ps at FF; top +4.1 ps at FF in sign-off (+18.3 ps at SS in the flow); flat timing +3.9 ps at SS, -0.5 ps at FF on three shot-port inputs, open (port buffers gave +3.9 ps at FF and +17.0 ps at SS but cost setup, -0.5 ps, and were not kept) | top-closure-4; top-closure-5 |
+| Core clock, setup at SS | 941 ps, slack >= 0 | tile +15.8 ps; top +4.8 ps in sign-off (-33.2 ps routed, -1.2 ps after the repair stage, +4.8 ps after the threshold-voltage and slew fix stages, unchanged by the hold stage; +4.8 ps in flat timing) | top-closure-4 (8723fca), top-closure-6 (aeae8e7); tile top-closure-2 |
+| Hold at SS and FF | slack >= 0 with 8 ps uncertainty | tile +9.3 ps at FF; top +4.1 ps at FF in sign-off (+27.2 ps at SS in the flow); flat timing +4.1 ps at FF and +15.8 ps at SS after the hold stage's 22 RVT swaps (-0.5 ps at FF on three shot-port inputs before it) | top-closure-6 (aeae8e7); top-closure-4, top-closure-5 |
 | Slew | Liberty's 320 ps | tile met; top 0 pins over in sign-off and in flat timing, the tiles' inputs included (7 after the route, 1 after the repair, buffered by the fix stage) | top-closure-4 |
 | Throughput | 256 cycles per segment | 256 (`bench_segment_cycles`) | function-1 (d0f4788) |
 | Tile cells | about 27,000 placed | 27,896 placed, 30,623 routed (+13.4%) | top-closure-2 |
@@ -61,13 +57,13 @@ SRAMs' typical views, so they are estimates. Run records are in `runs/`.
 | SLVT share | at most 32% of cells | tile 11.7%, top 16.1%, whole 12.5% | `make check-cells-final`, top-closure-4 |
 | Tile utilization | 58% on the final database | 58.3% routed | `make check-routed`, top-closure-2 |
 | Tile static IR drop | 1.0% (tile share of 3%) | 0.16% VDD, 0.17% VSS | top-closure-2 |
-| Top static IR drop | 2.0% (top share of 3%) with the bump model | 0.94% on the worst rail at TT (sign-off, estimate on the SRAMs' stated power) | top-closure-4 |
-| Skew through the hierarchy | 100 ps between registers that share a path | 51.9 ps at SS, 36.7 ps at FF (flat timing) | top-closure-4 |
+| Top static IR drop | 2.0% (top share of 3%) with the bump model | 0.94% on the worst rail at TT (sign-off, estimate on the SRAMs' stated power) | top-closure-6 |
+| Skew through the hierarchy | 100 ps between registers that share a path | 51.9 ps at SS, 36.7 ps at FF (flat timing) | top-closure-4, top-closure-6 |
 | Insertion delay | balanced tiles and top | top registers 403.0 ps mean at SS (62.9 ps spread), SRAMs 404.6 ps, tiles' registers 374.3 to 390.6 ps mean (flat timing) | top-closure-4 |
 | Scan | 16 chains through the tiles, lockup latches | 16 chains of 1,819 and 1,820 flops shift clean, 29,107 scan flops; the self-test with one link cut fails chain 5 only | top-closure-4 |
-| Mutants | 85% of 30, 70% of 20 in control | tile 96.7% and 95%; top 80.0% (open, six survivors; 83.3% in top-closure-4) and 100% | function-2 (7b2f0c3), top-closure-5 |
+| Mutants | 85% of 30, 70% of 20 in control | tile 96.7% and 95%; top 83.3% (open, five survivors; 80.0% in top-closure-5) and 100% | function-2 (7b2f0c3), top-closure-6 |
 | Coverage | 90% of lines and branches | passed at both levels, run in CI | function-2 |
-| DRC and LVS | no class beyond a stock block's | tile passed; top LVS passed, DRC passed (228 windows) | top-closure-4 |
+| DRC and LVS | no class beyond a stock block's | tile passed; top LVS passed, DRC passed (228 windows) | top-closure-6 |
 
 The die is 375.408 x 290.520 um (109,064 um2) and the tile 85.104 x 85.320 um
 (7,261 um2), the outline that 58% tile utilization gives.
@@ -126,6 +122,7 @@ synthesized netlist.
 | `make tile-place`, `make top-place` | each level through placement |
 | `make tile`, `make top` | each level to GDS and its hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) |
 | `make top-eco`, `make top-vt`, `make top-fix` | repair of slew, setup and hold on the routed top, every net routed again in detail (a clean routed top goes on unchanged); then LVT-to-SLVT swaps on what still misses, an SRAM's own clock buffer among them where its write paths can give slack to its read paths, wires unchanged; then a buffer on each net still over the slew limit, only the changed nets routed again. All three are in the chain to GDS |
+| `make top-hold` | LVT and SLVT to RVT on the input ports' hold paths that flat timing needs a margin on, wires unchanged; in the chain to GDS, and the database that the GDS, the views and sign-off read |
 | `make tile-signoff`, `make top-signoff` | full sign-off of one level |
 | `make check-floorplan`, `make check-routed` | floorplan, utilization and scan targets of the placed and the routed tile |
 | `make check-cells`, `make check-cells-final` | placed cells by level and threshold voltage, SLVT share, whole-design count |
