@@ -220,6 +220,17 @@ estimates.
      - pass
      - top 49,727
      - 109,064 die
+   * - :doc:`release-2`
+     - 64a4ca4, then 7e73e36
+     - both, clean clone
+     - make signoff from RTL to GDS, both sign-off runs and every check
+     - +4.8 (estimate)
+     - 0
+     - +4.1 (FF)
+     - 0
+     - pass
+     - top 49,727
+     - 109,064 die
    * - :doc:`flat-timing-1`
      - a231afd
      - both

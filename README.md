@@ -131,27 +131,29 @@ synthesized netlist.
 | `make check-flat-timing` | flat timing of both netlists with each tile's SPEF, every mode at SS and FF, skew against 100 ps |
 | `make signoff` | both levels from RTL to GDS, both sign-off runs and every check above, timed in `build/signoff/summary.txt` |
 
-`make signoff` has not yet come through in one piece from a clean
-checkout. It runs the tile's sign-off (four jobs) beside the top's build,
-and the top's sign-off alone at `SIGNOFF_JOBS` jobs (12 unless set). In run top-closure-2 its steps were run one after another from an
-empty build folder at eight threads: the tile about 15 minutes to its views
-and 9 minutes of sign-off; the top's stages about 4 hours when run
-through (global route stage 37 min, detailed route 62 min, the ECO's route
-59 min, the slew fix's full route 62 min); the top's sign-off 34 minutes at 12 jobs, with the project's
-checks beside it (about 10 minutes). In run top-closure-4 the top's stages
-from placement to the views took 3 h 47 min (detailed route 60 min, the
-ECO's route 54 min, the slew fix's full route 53 min) and its sign-off 38
-minutes at 12 jobs, run alone. The top's detailed route needs about 26 GB,
-and the top's sign-off process up to 15 GB: started beside the project's
-checks it was stopped by the out-of-memory killer, so run each with
-nothing else large beside it.
+`make signoff` came through from a clean clone in run release-2, in two
+parts in one build folder: at commit 64a4ca4 to the end of the top's build
+(4 h 58 min, with other runs on the machine), then at commit 7e73e36, which
+added the hold stage, from the stages that changed through both sign-off
+runs and every check (1 h 04 min; 6 h 02 min for both parts). Both levels ended as in the table above:
+the tile SIGNOFF PASS, the top SIGNOFF OPEN with mutants alone open, and
+every database from the tile's floorplan to the top's hold stage, the
+top's global route database aside, the same byte for byte as the build
+folder on record. It runs the tile's sign-off
+(four jobs) beside the top's build, and the top's sign-off alone at
+`SIGNOFF_JOBS` jobs (12 unless set). The top's detailed route needs about
+26 GB, and the top's sign-off process up to 15 GB: started beside the
+project's checks it was once stopped by the out-of-memory killer, so run
+each with nothing else large beside it.
 
 `build/` holds every result. Stages rerun when the sha256 of their inputs
 changes, and `THREADS` (default 8) is pinned. The flow no longer runs the
 installed OpenROAD's `optimize_mirroring`, which broke ties in no fixed
 order (run release-1). Two clean builds of commit 8ed236c then gave the
 same tile databases, DEF and views and the same top netlist, placement and
-clock tree, byte for byte (run top-closure-2); the top's stages from global
-route on were not compared. `THREADS` is one of the stage inputs: any
+clock tree, byte for byte (run top-closure-2). The clean build of run
+release-2 repeated the detailed route and every later top database, the
+GDS among them, byte for byte; only the global route stage's database
+differed. `THREADS` is one of the stage inputs: any
 `make` target with another value, a check target included, rebuilds every
 stage below it.
