@@ -15,7 +15,7 @@ SIGNOFF ?= signoff
 TOOL_VERSIONS := $(shell $(YOSYS) -V 2>/dev/null; $(OPENROAD) -version 2>/dev/null)
 
 .PHONY: all tile tile-synth tile-floorplan tile-place tile-clock tile-route tile-gds tile-views tile-signoff check-fourstate check-cells \
-  check-floorplan check-routed check-cells-final cases signoff FORCE
+  check-floorplan check-routed check-cells-final report-cell-growth cases signoff FORCE
 
 all: tile
 
@@ -164,6 +164,10 @@ check-cells: $(TILE)/place.odb
 # The same on both final databases, the whole design's count among them
 check-cells-final: $(TILE)/final.odb build/dsv_top/hold.odb
 	env CELL_DATABASES="$^" $(OPENROAD_RUN) scripts/cell_report.tcl
+
+# Where the cells of both final databases come from (a report, no verdict)
+report-cell-growth: $(TILE)/final.odb build/dsv_top/hold.odb
+	env CELL_DATABASES="$^" $(OPENROAD_RUN) scripts/cell_growth.tcl
 
 # Both levels from RTL to GDS, sign-off and the project's own checks, timed
 signoff:

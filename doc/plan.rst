@@ -282,8 +282,9 @@ Budgets
        18,000)
      - placed count, synthesis count under the locked ceiling
    * - Whole design
-     - about 265,000 placed cells (planning estimate 234,000); 292,522 after
-       routing, most of the growth being hold buffers
+     - about 265,000 placed cells (planning estimate 234,000); 294,711 on
+       the final databases, of which 19,192 are hold buffers and 7,373
+       clock-tree cells
      - project script on both final databases
    * - Tile utilization
      - 58%

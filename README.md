@@ -52,8 +52,8 @@ SRAMs' typical views, so they are estimates. Run records are in `runs/`.
 | Slew | Liberty's 320 ps | tile met; top 0 pins over in sign-off and in flat timing, the tiles' inputs included (7 after the route, 1 after the repair, buffered by the fix stage) | top-closure-4 |
 | Throughput | 256 cycles per segment | 256 (`bench_segment_cycles`) | function-1 (d0f4788) |
 | Tile cells | about 27,000 placed | 27,896 placed, 30,623 routed (+13.4%) | top-closure-2 |
-| Top's own cells | about 42,000 placed (corrected from 18,000) | 43,659 placed, 49,727 routed (+18.4%, outside the 15% band, missed) | top-closure-4 |
-| Whole design | about 234,000 placed | 294,711 routed (+25.9%, missed; most of the excess is hold buffers on the tiles' scan paths) | `make check-cells-final`, top-closure-4 |
+| Top's own cells | about 42,000 placed (corrected from the specification's estimate of 18,000) | 43,659 placed, 49,727 routed (+18.4% over 42,000, outside the 15% band, missed; 2.8 times the estimate of 18,000) | top-closure-4 |
+| Whole design | about 234,000 placed | 294,711 routed (+25.9%, missed). Of the 60,711 cells over the estimate, the top's own cells are 31,727 (its logic from synthesis and scan alone is 37,808 against 18,000) and the tiles 8 x 3,623 (each within its band). Hold buffers are 19,192 of the whole (12,047 of them on paths into scan inputs alone), clock-tree cells 7,373, repair buffers 10,729 and port buffers 2,553 (`make report-cell-growth`) | `make check-cells-final`, `make report-cell-growth`, top-closure-6 databases |
 | SLVT share | at most 32% of cells | tile 11.7%, top 16.1%, whole 12.5% | `make check-cells-final`, top-closure-4 |
 | Tile utilization | 58% on the final database | 58.3% routed | `make check-routed`, top-closure-2 |
 | Tile static IR drop | 1.0% (tile share of 3%) | 0.16% VDD, 0.17% VSS | top-closure-2 |
@@ -126,10 +126,11 @@ synthesized netlist.
 | `make tile-signoff`, `make top-signoff` | full sign-off of one level |
 | `make check-floorplan`, `make check-routed` | floorplan, utilization and scan targets of the placed and the routed tile |
 | `make check-cells`, `make check-cells-final` | placed cells by level and threshold voltage, SLVT share, whole-design count |
+| `make report-cell-growth` | where the cells of both final databases come from: synthesis and scan, hold buffers (and those on paths into scan inputs alone), clock tree, repair and port buffers; a report with no verdict |
 | `make check-fourstate` | four-state reset simulation in Icarus |
 | `make check-scan`, `make check-scan-selftest` | scan shift through all 16 chains in Verilator, and the same with one link cut |
 | `make check-flat-timing` | flat timing of both netlists with each tile's SPEF, every mode at SS and FF, skew against 100 ps |
-| `make signoff` | both levels from RTL to GDS, both sign-off runs and every check above, timed in `build/signoff/summary.txt` |
+| `make signoff` | both levels from RTL to GDS, both sign-off runs and every check above (the cell growth report aside), timed in `build/signoff/summary.txt` |
 
 `make signoff` came through from a clean clone in run release-2, in two
 parts in one build folder: at commit 64a4ca4 to the end of the top's build
