@@ -231,6 +231,17 @@ estimates.
      - pass
      - top 49,727
      - 109,064 die
+   * - :doc:`release-3`
+     - f6c1c52
+     - both, clean clone
+     - make signoff in one piece, 5 h 0 min; same DEF, GDS and views as the record
+     - +4.8 (estimate)
+     - 0
+     - +4.1 (FF)
+     - 0
+     - pass
+     - top 49,727
+     - 109,064 die
    * - :doc:`flat-timing-1`
      - a231afd
      - both

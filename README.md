@@ -24,6 +24,8 @@ explains. Flat timing across the hierarchy now meets setup and hold in every
 mode at both corners (+4.8 ps setup at SS, +4.1 ps hold at FF; -0.5 ps at FF
 on three shot-port inputs before the hold stage). The top's and the whole
 design's cell counts are over their plans. The RTL is frozen at commit 4bc24f6.
+`make signoff` in a clean clone rebuilt both levels from the RTL and came
+to the same layouts and verdicts in one piece (run release-3).
 
 Before that build, 566 of the tiles' input pins at the top were over the
 320 ps slew limit at SS (worst 815.6 ps), unseen by the top's repair and by
@@ -53,7 +55,7 @@ SRAMs' typical views, so they are estimates. Run records are in `runs/`.
 | Throughput | 256 cycles per segment | 256 (`bench_segment_cycles`) | function-1 (d0f4788) |
 | Tile cells | about 27,000 placed | 27,896 placed, 30,623 routed (+13.4%) | top-closure-2 |
 | Top's own cells | about 42,000 placed (corrected from the specification's estimate of 18,000) | 43,659 placed, 49,727 routed (+18.4% over 42,000, outside the 15% band, missed; 2.8 times the estimate of 18,000) | top-closure-4 |
-| Whole design | about 234,000 placed | 294,711 routed (+25.9%, missed). Of the 60,711 cells over the estimate, the top's own cells are 31,727 (its logic from synthesis and scan alone is 37,808 against 18,000) and the tiles 8 x 3,623 (each within its band). Hold buffers are 19,192 of the whole (12,047 of them on paths into scan inputs alone), clock-tree cells 7,373, repair buffers 10,729 and port buffers 2,553 (`make report-cell-growth`) | `make check-cells-final`, `make report-cell-growth`, top-closure-6 databases |
+| Whole design | about 234,000 placed | 294,711 routed (+25.9%, missed). Of the 60,711 cells over the estimate, the top's own cells are 31,727 (its logic from synthesis and scan alone is 37,808 against 18,000) and the tiles 8 x 3,623 (each within its band). Hold buffers are 19,192 of the whole (12,047 of them on paths into scan inputs alone), clock-tree cells 7,373, repair buffers 10,729 and port buffers 2,553 (`make report-cell-growth`) | `make check-cells-final`, `make report-cell-growth`, top-closure-6 databases and release-3 |
 | SLVT share | at most 32% of cells | tile 11.7%, top 16.1%, whole 12.5% | `make check-cells-final`, top-closure-4 |
 | Tile utilization | 58% on the final database | 58.3% routed | `make check-routed`, top-closure-2 |
 | Tile static IR drop | 1.0% (tile share of 3%) | 0.16% VDD, 0.17% VSS | top-closure-2 |
@@ -132,15 +134,17 @@ synthesized netlist.
 | `make check-flat-timing` | flat timing of both netlists with each tile's SPEF, every mode at SS and FF, skew against 100 ps |
 | `make signoff` | both levels from RTL to GDS, both sign-off runs and every check above (the cell growth report aside), timed in `build/signoff/summary.txt` |
 
-`make signoff` came through from a clean clone in run release-2, in two
-parts in one build folder: at commit 64a4ca4 to the end of the top's build
-(4 h 58 min, with other runs on the machine), then at commit 7e73e36, which
-added the hold stage, from the stages that changed through both sign-off
-runs and every check (1 h 04 min; 6 h 02 min for both parts). Both levels ended as in the table above:
+`make signoff` came through in one piece from a clean clone of commit
+f6c1c52 in run release-3: 5 h 0 min from an empty build folder (tile
+18 min, top 4 h 0 min, the top's sign-off 30 min, checks 13 min; the
+tile's sign-off runs beside the top's build),
+with no other build on the machine. Both levels ended as in the table above:
 the tile SIGNOFF PASS, the top SIGNOFF OPEN with mutants alone open, and
-every database from the tile's floorplan to the top's hold stage, the
-top's global route database aside, the same byte for byte as the build
-folder on record. It runs the tile's sign-off
+every DEF, GDS and view the same byte for byte as the build folder on
+record (the databases from the top's global route on differ in a few
+hundred bytes that no DEF or SPEF carries). Run release-2 had come through
+in two parts across the commit that added the hold stage (6 h 02 min, with
+other runs beside it). It runs the tile's sign-off
 (four jobs) beside the top's build, and the top's sign-off alone at
 `SIGNOFF_JOBS` jobs (12 unless set). The top's detailed route needs about
 26 GB, and the top's sign-off process up to 15 GB: started beside the
@@ -155,6 +159,8 @@ same tile databases, DEF and views and the same top netlist, placement and
 clock tree, byte for byte (run top-closure-2). The clean build of run
 release-2 repeated the detailed route and every later top database, the
 GDS among them, byte for byte; only the global route stage's database
-differed. `THREADS` is one of the stage inputs: any
+differed. In run release-3 every DEF, SPEF (its date line aside), GDS and
+view came out the same, while the top's databases from the global route on
+differed in a few hundred bytes that neither DEF nor SPEF carries. `THREADS` is one of the stage inputs: any
 `make` target with another value, a check target included, rebuilds every
 stage below it.
