@@ -26,3 +26,8 @@ ir_drop_pct = 1.0
 
 [routing]
 top_layer = "M5"
+
+# outline at RTL freeze: the near-square tile that 58% utilization gives (85.104 x 85.320 um)
+[[goal]]
+figure = "die_area_um2"
+max = 7262

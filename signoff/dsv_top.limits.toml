@@ -69,3 +69,8 @@ macro_mw.fakeram_256x64 = 2.0
 [[goal]]
 figure = "bench_segment_cycles"
 max = 256
+
+# outline at RTL freeze: two rows of four tiles around the band, channels at most 12 um (375.408 x 290.520 um)
+[[goal]]
+figure = "die_area_um2"
+max = 109064
