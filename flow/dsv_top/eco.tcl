@@ -1,9 +1,10 @@
 # dsv_top repair on the routed top
-# Slew, setup and hold repair on the extracted wires, then a full detailed route.
+# Slew, setup and hold repair on the extracted wires, then a detailed route of the changed nets.
 
 source flow/common/open.tcl
 source flow/common/report.tcl
 source flow/common/timing.tcl
+source flow/common/eco_route.tcl
 source flow/dsv_top/setup.tcl
 set_thread_count 8
 
@@ -83,23 +84,43 @@ foreach inst [$block getInsts] {
 puts "eco: [dict size $touched] nets touched by the repair"
 global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.rpt
 
-# Take the wires off every signal net and keep the guides
-# With the wires of the touched nets alone taken off (commit a231afd), the
-# first round of detailed routing met the old wires of every other net
-# against the new cells and stood at 938,972 violations 30% into its first
-# round, so every net is routed again in detail along its global route.
+# Take the wires off the touched nets and the nets cut on their own pins
+set split [split_pin_nets $block]
 set unwired 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-    continue
-  }
-  if {[$net getWire] ne "NULL"} {
+foreach name [lsort -unique [concat [dict keys $touched] [dict keys $split]]] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr unwired
   }
 }
-puts "eco: wires taken off $unwired nets"
-detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
+puts "eco: wires taken off $unwired nets, [dict size $split] of them cut on their own pins"
+
+# Route the unwired nets in detail, every other wire kept
+# Should the route stop or leave a violation, every signal net is routed
+# again along its global route, and the report says so.
+set route_note "unwired nets routed in detail, every other wire kept"
+set violations -1
+if {![catch {detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1} message]} {
+  set violations [router_violations $build_dir/eco_drc.rpt]
+} elseif {![string match *DRT-1231* $message]} {
+  error "eco: detailed route stopped: $message"
+}
+if {$violations != 0} {
+  set reason [expr {$violations < 0 ? "stopped with DRT-1231" : "left $violations violations"}]
+  puts "eco: the route of the unwired nets $reason; every net is routed again"
+  set rewired 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rewired
+    }
+  }
+  file delete -force $build_dir/eco_drc.rpt
+  detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
+  set violations [router_violations $build_dir/eco_drc.rpt]
+  set route_note "route of the unwired nets $reason, so wires taken off $rewired nets and every net routed again"
+}
 set route_time [flow_elapsed]
 flow_write eco_route
 
@@ -114,14 +135,6 @@ check_placement
 # Write the final database and DEF before extraction
 flow_write final
 write_def $build_dir/final.def
-
-# Count the router's remaining violations
-set violations 0
-if {[file exists $build_dir/eco_drc.rpt]} {
-  set channel [open $build_dir/eco_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type} [read $channel]]
-  close $channel
-}
 
 # Time the repaired top on extracted wires
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
@@ -142,7 +155,8 @@ write_report $build_dir/eco.rpt [join [list \
   [format_drv] \
   [format_clock clk] \
   [format_setup 10] \
-  "nets touched [dict size $touched], nets routed again $unwired" \
+  "nets touched [dict size $touched], cut on their own pins [dict size $split], wires taken off $unwired" \
+  "detail route  $route_note" \
   "router violations $violations" \
   [format "detail route  %.0f s" $route_time] \
   [format "wall time     %.0f s" [flow_elapsed]]] \n]

@@ -4,6 +4,7 @@
 source flow/common/open.tcl
 source flow/common/report.tcl
 source flow/common/timing.tcl
+source flow/common/eco_route.tcl
 source flow/dsv_top/setup.tcl
 set_thread_count 8
 
@@ -184,7 +185,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Take the wires off the changed nets and route them again
+# Take the wires off the changed nets and the nets cut on their own pins
+set split [split_pin_nets $block]
+foreach name [dict keys $split] {
+  dict set touched $name 1
+}
 set unwired 0
 foreach net_name [dict keys $touched] {
   set net [$block findNet $net_name]
@@ -196,36 +201,33 @@ foreach net_name [dict keys $touched] {
     incr unwired
   }
 }
-puts "fix: [dict size $touched] nets changed, wires taken off $unwired"
+puts "fix: [dict size $touched] nets unwired, [dict size $split] of them cut on their own pins, wires taken off $unwired"
 global_route -end_incremental -congestion_report_file $build_dir/congestion_fix.rpt
 
-# Route the changed nets in detail
-# The incremental detailed route can stop with DRT-1231 (a pin without an
-# access point) on a net that the stage did not touch: seen in the release
-# build, on a scan input beside the changed nets. Taking that one net's wire
-# off as well let the route end, but left 21 M2 spacing violations between
-# clock wires and rails. So on DRT-1231 the wires come off every signal net
-# and every net is routed again along its global route, as the ECO stage
-# does; any other stop ends the stage.
-set route_note "changed nets routed again in detail"
-if {[catch {detailed_route -output_drc $build_dir/fix_drc.rpt -verbose 1} message]} {
-  if {![string match *DRT-1231* $message] && ![string match "*access point*" $message]} {
-    error "fix: detailed route stopped: $message"
-  }
-  puts "fix: detailed route stopped with DRT-1231 ($message); every net is routed again"
+# Route the unwired nets in detail, every other wire kept
+# Should the route stop or leave a violation, every signal net is routed
+# again along its global route, and the report says so.
+set route_note "unwired nets routed in detail, every other wire kept"
+set violations -1
+if {![catch {detailed_route -output_drc $build_dir/fix_drc.rpt -verbose 1} message]} {
+  set violations [router_violations $build_dir/fix_drc.rpt]
+} elseif {![string match *DRT-1231* $message]} {
+  error "fix: detailed route stopped: $message"
+}
+if {$violations != 0} {
+  set reason [expr {$violations < 0 ? "stopped with DRT-1231" : "left $violations violations"}]
+  puts "fix: the route of the unwired nets $reason; every net is routed again"
   set rewired 0
   foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-      continue
-    }
-    if {[$net getWire] ne "NULL"} {
+    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr rewired
     }
   }
   file delete -force $build_dir/fix_drc.rpt
   detailed_route -output_drc $build_dir/fix_drc.rpt -verbose 1
-  set route_note "changed nets' route stopped with DRT-1231 ($message); wires taken off $rewired nets and every net routed again"
+  set violations [router_violations $build_dir/fix_drc.rpt]
+  set route_note "route of the unwired nets $reason, so wires taken off $rewired nets and every net routed again"
 }
 set route_time [flow_elapsed]
 
@@ -238,14 +240,6 @@ check_placement
 # Write the fixed database and DEF before extraction
 flow_write fix
 write_def $build_dir/fix.def
-
-# Count the router's remaining violations
-set violations 0
-if {[file exists $build_dir/fix_drc.rpt]} {
-  set channel [open $build_dir/fix_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type} [read $channel]]
-  close $channel
-}
 
 # Time the fixed top on extracted wires
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
@@ -268,7 +262,7 @@ write_report $build_dir/fix.rpt [join [list \
   [format_slack {ss} {ss ff}] \
   [format_drv] \
   [format_setup 10] \
-  "nets routed again $unwired" \
+  "nets unwired $unwired, [dict size $split] of them cut on their own pins" \
   "detail route  $route_note" \
   "router violations $violations" \
   [format "detail route  %.0f s" $route_time] \

@@ -81,12 +81,12 @@ $(TOP)/routed.odb $(TOP)/routed.def $(TOP)/routed.spef $(TOP)/droute.odb &: $(TO
 	$(call logged,$(TOP)/route.log,$(OPENROAD_RUN) flow/dsv_top/route.tcl)
 	@tail -n +3 $(TOP)/route.rpt
 
-# Repair of slew, setup and hold on the routed top, routed again in detail;
+# Repair of slew, setup and hold on the routed top, the changed nets routed again in detail;
 # a clean routed top is taken on unchanged as the final database
 top-eco: $(TOP)/final.odb
 
 $(TOP)/eco.hash: FORCE $(TOP_VIEWS) $(TOP)/droute.odb $(TOP)/routed.odb $(TOP)/routed.def $(TOP)/routed.spef flow/dsv_top/eco.tcl \
-  $(TOP_SETUP) $(COMMON_OPENROAD) flow/common/timing.tcl
+  $(TOP_SETUP) $(COMMON_OPENROAD) flow/common/timing.tcl flow/common/eco_route.tcl
 	$(call hash_inputs,$(filter-out FORCE,$^))
 
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.spef &: $(TOP)/eco.hash
@@ -107,14 +107,15 @@ $(TOP)/vt.odb $(TOP)/vt.def &: $(TOP)/vt.hash
 top-fix: $(TOP)/fix.odb
 
 $(TOP)/fix.hash: FORCE $(TOP_VIEWS) $(TOP)/vt.odb $(TOP)/vt.def $(TOP)/final.spef flow/dsv_top/fix.tcl $(TOP_SETUP) $(COMMON_OPENROAD) \
-  flow/common/timing.tcl
+  flow/common/timing.tcl flow/common/eco_route.tcl
 	$(call hash_inputs,$(filter-out FORCE,$^))
 
 $(TOP)/fix.odb $(TOP)/fix.def $(TOP)/fix.spef &: $(TOP)/fix.hash
 	$(call logged,$(TOP)/fix.log,$(OPENROAD_RUN) flow/dsv_top/fix.tcl)
 	@head -n 24 $(TOP)/fix.rpt | tail -n +3
 
-# Hold margin on the input ports' paths for flat timing: LVT and SLVT to RVT, wires unchanged
+# Hold margin on the input ports' paths for flat timing: LVT and SLVT to RVT, wires unchanged;
+# the supply mesh clipped to the die
 top-hold: $(TOP)/hold.odb
 
 $(TOP)/hold.hash: FORCE $(TOP_VIEWS) $(TOP)/fix.odb $(TOP)/fix.spef flow/dsv_top/hold.tcl flow/common/kit_rvt.tcl $(TOP_SETUP) \
