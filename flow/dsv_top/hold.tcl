@@ -1,6 +1,8 @@
 # dsv_top hold margin on the input ports' paths
 # LVT and SLVT to RVT on the paths from input ports whose hold slack with the
 # tile views is under the margin that flat timing needs; wires unchanged.
+# LVT to SLVT on the paths into the tiles whose setup slack is under the
+# margin that flat timing needs. Then the supply mesh is clipped to the die.
 #
 # An input port's budget counts from the mean clock arrival of the registers
 # (at_mean_arrival in the SDC). With the tiles as views the mean holds only
@@ -134,6 +136,46 @@ while {$rounds < $max_rounds} {
   }
 }
 
+# Setup margin on the paths into the tiles
+# Timed flat, a path into a tile can keep up to 25 ps less setup slack than
+# with the tile's views: the reset into tile 6 had +20.3 ps with the views and
+# -4.9 ps flat before this step (run top-closure-7). Every LVT cell on a path
+# into a tile input under the margin goes to its SLVT twin, whose outline and
+# pins are the same.
+set tile_setup_margin_ps 35.0
+set tile_inputs [get_pins -of_objects [get_cells -filter "ref_name == dsv_tile" *] -filter "direction == input"]
+set slvt_swapped {}
+set slow_tile_paths {}
+foreach path_end [find_timing_paths -path_delay max -corner ss -to $tile_inputs \
+    -group_path_count 1000 -endpoint_path_count 1 -slack_max $tile_setup_margin_ps] {
+  lappend slow_tile_paths [format "  %6.1f ps  %s -> %s" [get_property $path_end slack] \
+    [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set inst [lindex [get_cells -of_objects $pin] 0]
+    set cell [get_property $inst ref_name]
+    if {![regexp {^(.*)_ASAP7_75t_L$} $cell -> base] || [regexp {^(DFF|SDF|DLL|DHL|DLH|ICG|ASYNC|TIE)} $base]} {
+      continue
+    }
+    set twin [lindex [get_lib_cells -quiet */${base}_ASAP7_75t_SL] 0]
+    if {$twin eq "" || [dict exists $slvt_swapped [get_full_name $inst]]} {
+      continue
+    }
+    replace_cell $inst [get_name $twin]
+    dict set slvt_swapped [get_full_name $inst] "$cell -> [get_name $twin]"
+  }
+}
+set slow_tile_after {}
+foreach path_end [find_timing_paths -path_delay max -corner ss -to $tile_inputs \
+    -group_path_count 1000 -endpoint_path_count 1 -slack_max $tile_setup_margin_ps] {
+  lappend slow_tile_after [format "  %6.1f ps  %s -> %s" [get_property $path_end slack] \
+    [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+}
+puts "hold: [dict size $slvt_swapped] cells to SLVT on [llength $slow_tile_paths] paths into the tiles"
+
 # Paths still under the margin
 set left {}
 foreach corner {ff ss} {
@@ -157,6 +199,76 @@ foreach corner {ss ff} {
 if {[sta::max_slew_violation_count] > $before_slew || [sta::max_capacitance_violation_count] > $before_cap} {
   error "hold: the swaps put pins over the slew or capacitance limit\n[format_drv]"
 }
+
+# Clip the supply mesh to the die
+# pdngen runs the M9 straps, which are also the supply pins, 9 nm past the
+# die's north and south edges. Straps and pin shapes are cut back to the die,
+# so that the GDS and the abstract keep within the outline.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+proc clip_to_die {box die_box} {
+  lassign $die_box x1 y1 x2 y2
+  set clip {{value low high} {expr {$value < $low ? $low : ($value > $high ? $high : $value)}}}
+  return [list [apply $clip [$box xMin] $x1 $x2] [apply $clip [$box yMin] $y1 $y2] \
+    [apply $clip [$box xMax] $x1 $x2] [apply $clip [$box yMax] $y1 $y2]]
+}
+proc outside_die {box die_box} {
+  lassign $die_box x1 y1 x2 y2
+  return [expr {[$box xMin] < $x1 || [$box yMin] < $y1 || [$box xMax] > $x2 || [$box yMax] > $y2}]
+}
+set clipped_straps 0
+set clipped_pins 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [outside_die $box $die_box]} {
+        odb::dbSBox_create $swire [$box getTechLayer] {*}[clip_to_die $box $die_box] \
+          [$box getWireShapeType] [$box getDirection]
+        odb::dbSBox_destroy $box
+        incr clipped_straps
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[outside_die $box $die_box]} {
+          odb::dbBox_create $bpin [$box getTechLayer] {*}[clip_to_die $box $die_box]
+          odb::dbBox_destroy $box
+          incr clipped_pins
+        }
+      }
+    }
+  }
+}
+
+# Stop on any supply shape still outside the die
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[outside_die $box $die_box]} {
+        error "hold: [$net getName] keeps a shape outside the die on [[$box getTechLayer] getName]"
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[outside_die $box $die_box]} {
+          error "hold: pin [$bterm getName] keeps a shape outside the die"
+        }
+      }
+    }
+  }
+}
+puts "hold: $clipped_straps supply straps and $clipped_pins pin shapes clipped to the die"
 
 # Write the swapped top
 flow_write hold
@@ -202,6 +314,14 @@ write_report $build_dir/hold.rpt [join [list \
   {*}[expr {[llength $left] ? $left : [list "  none"]}] \
   "swapped cells" \
   {*}[expr {[llength $lines] ? $lines : [list "  none"]}] \
+  [format "tile inputs   setup margin %.1f ps at SS, %d paths under it before, %d cells to SLVT" \
+    $tile_setup_margin_ps [llength $slow_tile_paths] [dict size $slvt_swapped]] \
+  {*}[expr {[llength $slow_tile_paths] ? $slow_tile_paths : [list "  none"]}] \
+  "paths into the tiles still under the margin" \
+  {*}[expr {[llength $slow_tile_after] ? $slow_tile_after : [list "  none"]}] \
+  "cells to SLVT" \
+  {*}[expr {[dict size $slvt_swapped] ? [lmap {name change} $slvt_swapped {format "  %s %s" $name $change}] : [list "  none"]}] \
+  "supply mesh   $clipped_straps straps and $clipped_pins pin shapes clipped to the die" \
   [format_setup 10] \
   [format "wall time     %.0f s" [flow_elapsed]]] \n]
 report_checks -path_delay min -corner ff -from [all_inputs] -group_path_count 5 -fields {slew cap fanout} -digits 1 \
