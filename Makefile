@@ -176,3 +176,12 @@ signoff:
 FORCE:
 
 -include flow/dsv_top/rules.mk
+
+# Hand-off views of both levels with their manifest, each read back in the tool that consumes it
+# The script takes its own job count, since THREADS is a stage input and any
+# other value would rebuild every stage.
+HANDOFF_JOBS ?= 4
+
+.PHONY: handoff
+handoff: tile-views top-views
+	scripts/handoff.sh --build build --out build/handoff --jobs $(HANDOFF_JOBS)
