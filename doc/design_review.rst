@@ -1,12 +1,16 @@
 Design review
 =============
 
-The plan was reviewed against the requirements from three sides: ordinary
-operation, limits and errors and mode changes, and the budgets. A second round
-worked the configuration copies and the shot queue through concrete stripe
-sequences. Each row gives the failing case, its severity, the fix now in the
-design, and the bench run or flow run that covers it. Bench runs are named as
-in ``designs/dsv_top.json``.
+The plan was reviewed against the requirements from three sides, which were
+ordinary operation, limits with errors and mode changes, and the budgets. A
+second round worked the configuration copies and the shot queue through
+concrete stripe sequences. Rows R1 to R14 come from the first round and S1 to
+S4 from the second.
+
+A bench run is named by its ``+test`` argument of the top-level testbench.
+The gate-level check of ``signoff`` runs every bench run again on the
+synthesized and the final netlist, from random start states. A flow run is
+named by its record in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -29,8 +33,9 @@ in ``designs/dsv_top.json``.
      - A segment with all 256 columns flagged needs 257 beats, so segments
        take 257 cycles once the FIFO has filled.
      - moderate
-     - At most 255 column records a segment. The segment record carries the
-       flagged-column count.
+     - A fully flagged segment leaves out one column record, and the segment
+       record carries the flagged-column count (*Asity-DSV interface*, section
+       Report stream).
      - run ``workload`` (fully flagged stripe of 32 segments)
    * - R3
      - KERNEL or WINDOW inside a segment either hangs the block or pairs later
@@ -46,13 +51,16 @@ in ``designs/dsv_top.json``.
      - serious
      - Every gate enable includes the reset. A lane's enable is the OR of all
        its valid bits, the flag register included.
-     - runs ``reset``, ``stripes``; gate-level runs from random starts
+     - runs ``reset`` (resets in mid-traffic), ``stripes`` and ``config``
+       (configuration after the last stripe), and ``signoff`` gatesim from
+       random start states (runs top-closure-6, release-3)
    * - R5
      - Holding the stream for configuration until the previous stripe has left
        the tiles idles the reader for about 270 cycles at each boundary.
      - moderate
      - Two configuration copies per tile, selected by the stripe's parity.
-     - run ``workload`` (reloads at stripe boundaries)
+     - runs ``workload`` (reloads at stripe boundaries), ``config`` and
+       ``stripes`` (configuration after a one-segment stripe)
    * - R6
      - Four flush columns after every stripe make a stripe's last segment take
        260 cycles.
@@ -67,7 +75,8 @@ in ``designs/dsv_top.json``.
      - serious
      - The synchronized reset gates ``shot_ready``, ``target_ready`` and
        ``report_valid`` after their registers.
-     - run ``reset`` (handshake check at every edge of the reset window)
+     - run ``reset`` (handshake check at every edge of the reset window, and
+       the first cycles after each reset)
    * - R8
      - Clearing the written-column vector in the swap cycle makes column 255
        of every segment read as zero.
@@ -87,35 +96,40 @@ in ``designs/dsv_top.json``.
        pixels with stripe codes.
      - minor
      - The codes are those of stripe rows ``2t`` and ``2t+1``.
-     - every run compares all 16 rows with the model
+     - every bench run, which compares all 16 rows with the model
    * - R11
      - 27,000 cells fill 60 to 81% of a 72 um tile core, not 58%.
      - serious
      - The tile side is derived from the synthesis area, the measured growth
-       and 0.58.
-     - floorplan check on the tile database
+       and the utilization target (*Asity-DSV implementation plan*, section
+       Floorplan).
+     - ``make check-routed`` on the routed tile (run release-3)
    * - R12
-     - The top's logic in a 40 um centre strip reaches 70 to 80% density.
+     - The top's logic in a 40 um center strip reaches 70 to 80% density.
      - serious
-     - The centre strip is about 60 um wide.
-     - top placement density and congestion map
+     - The center strip is widened (*Asity-DSV implementation plan*, section
+       Floorplan).
+     - runs top-place-1 (strip width), top-place-2 (placement) and
+       top-groute-2 (no gcell overflow)
    * - R13
      - One feed point per bump gives 2.7% drop and breaks the top's share.
      - moderate
-     - Each bump is modelled as feed points along the M9 straps under its pad.
-     - ``signoff`` ir at both levels
+     - Each bump is modeled as feed points along the M9 straps under its pad.
+     - ``signoff`` ir at both levels (runs top-closure-2 and top-closure-6,
+       again in release-3)
    * - R14
      - Hold buffers at the SRAMs and tiles push the design to about 244,000
        cells.
      - minor
      - The estimates are placed counts, and ``LANES`` follows the placed count.
-     - placed-cell count on both final databases
+     - placed counts against the plan (run tile-synthesis-1 for ``LANES``,
+       release-3 for both levels), ``make check-cells-final`` (run release-3)
    * - S1
      - Only one WINDOW changes before stripe 1. Copy 1 holds reset values for
        the rest, and stripe 2 returns to the old window.
      - serious
-     - The decoder keeps one persistent configuration and writes all 17
-       entries to each stripe's copy.
+     - The decoder keeps one persistent configuration and writes the whole of
+       it to each stripe's copy.
      - run ``config`` (partial update)
    * - S2
      - The reader stops before stripe Q while stripe S's KERNEL arrives. Q's
@@ -129,8 +143,8 @@ in ``designs/dsv_top.json``.
      - A full reload (19 beats) between two full segments empties a queue of
        four shot columns, so the next segment takes 265 cycles.
      - moderate
-     - The queue holds 16 decoded packets, and configuration packets do not
-       enter it.
+     - The shot queue is deepened (*Asity-DSV implementation plan*, section
+       Throughput), and configuration packets do not enter it.
      - run ``workload`` (full reloads between full segments)
    * - S4
      - After a one-segment stripe, S's KERNEL waits for Q to leave the tiles

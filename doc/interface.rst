@@ -4,10 +4,8 @@ Asity-DSV interface
 Asity-DSV takes the shot stream of one writing stripe, renders each 256-column
 segment at the shots' doses, convolves the dose map with a 9x9 separable
 proximity kernel, and reports every pixel whose convolved dose falls outside the
-pass window of its target code. This document gives what you see at the ports
-of ``dsv_top`` and ``dsv_tile``, the packet and record formats, the arithmetic,
-and the ordering rules. It is complete enough to write a reference model and a
-testbench from.
+pass window of its target code. The block is ``dsv_top``, with eight copies of
+the hardened tile ``dsv_tile`` inside it.
 
 All figures are for ``LANES`` = 2, the value in ``dsv_pkg``. A stripe then has
 16 rows (``8*LANES``), each tile computes 2 rows (``LANES``), and the report
@@ -39,10 +37,10 @@ enabled during reset, so no longer reset is needed.
 
 After reset:
 
-* the buffers read as zero, the report FIFO is empty, and no stripe is open;
-* the configuration is kernel c0 to c4 = 0 and, for every code, the window
-  low = 0 and high = 65535, so nothing is flagged until a window is loaded;
-* the stripe counter is 0, and the decoder is between stripes, so
+* The buffers read as zero, the report FIFO is empty, and no stripe is open.
+* The kernel c0 to c4 is 0 and, for every code, the window has low = 0 and
+  high = 65535, so nothing is flagged until a window is loaded.
+* The stripe counter is 0, and the decoder is between stripes, so
   configuration packets are accepted.
 
 ``shot_ready`` and ``target_ready`` rise in the first or second cycle after the
@@ -65,7 +63,8 @@ Top-level ports
    * - ``clk``
      - in
      - 1
-     - Core clock, 941 ps in functional mode, 10 ns in scan modes
+     - Core clock (periods by mode in *Asity-DSV implementation plan*,
+       section Clocks, reset and test)
    * - ``rst_n``
      - in
      - 1
@@ -117,11 +116,14 @@ Top-level ports
    * - ``defl_out``
      - out
      - 256
-     - Deflection bus to the DAC controller, ``defl_in`` two cycles later
+     - Deflection bus to the DAC controller (see `Through bus`_)
 
 Every data and handshake input is captured in a register at the port, and every
 output comes from a register. ``shot_ready``, ``target_ready`` and
 ``report_valid`` pass only the reset gate after their register.
+
+The budget of each port outside the block, with its edge and layer, is given
+in *Asity-DSV integration*, section Ports.
 
 Shot stream
 -----------
@@ -165,7 +167,7 @@ A stripe is one or more segments followed by STRIPE_END. A segment is zero or
 more SHOTs followed by SEGMENT_END. Configuration packets (KERNEL, WINDOW) are
 accepted only between stripes, which means after reset or after an accepted
 STRIPE_END, and before the next stripe's first SHOT or SEGMENT_END. They apply
-from the next stripe on and persist until they are changed: a stripe uses the
+from the next stripe on and persist until they are changed. A stripe uses the
 kernel and the 16 windows as they stand when its first packet is accepted.
 
 The decoder closes a segment when it accepts the next valid SHOT, SEGMENT_END
@@ -175,24 +177,6 @@ open until another packet arrives. A stream normally ends with STRIPE_END.
 The records of a stripe are complete only once its STRIPE_END is accepted,
 because the flags of its last four columns wait for the columns that follow
 or for flush columns, and the reader sends flush columns only after a stripe.
-
-Dropped packets
-~~~~~~~~~~~~~~~
-
-The decoder drops a packet, and counts it, when it is:
-
-* an unknown opcode (0x0 or 0x6 to 0xF);
-* a SHOT with ``x0 >= x1``, ``y0 >= y1``, ``x1 > 1024`` or ``y1 > 96``;
-* a WINDOW with ``low > high``;
-* a KERNEL or WINDOW that is not between stripes;
-* a STRIPE_END that does not directly follow a SEGMENT_END (ignoring dropped
-  packets), such as one after a SHOT, a second STRIPE_END, or one right after
-  reset.
-
-A dropped packet changes nothing else. The drop count of a segment counts the
-packets dropped after the previous segment's SEGMENT_END (or after reset) up to
-and including its own SEGMENT_END. It saturates at 511. Drops after the last
-SEGMENT_END of a stream are reported with the next segment, if one comes.
 
 Rendering
 ~~~~~~~~~
@@ -227,12 +211,29 @@ stripes overwrites an earlier one.
 
 The decoder keeps the persistent configuration and writes all of it (the
 kernel and the 16 windows) to one of the two configuration copies of every tile
-for each stripe. Stripe ``n`` uses copy ``n mod 2``. A copy is written only once
-the stripe that used it before (stripe ``n-2``) has returned all its flags, and
-the reader starts stripe ``n`` only after its copy is written. Configuration
-packets for stripe ``n+1``, and its first packet, wait (``shot_ready`` low)
-while stripe ``n``'s copy is not yet written. None of this is visible in the
-results: every pixel is computed with exactly the settings of its stripe.
+for each stripe. Which copy, and when it may be written, is given under
+`Ordering rules`_. Configuration packets for stripe ``n+1``, and its first
+packet, wait (``shot_ready`` low) while stripe ``n``'s copy is not yet written.
+None of this is visible in the results, because every pixel is computed with
+the settings of its own stripe.
+
+Dropped packets
+~~~~~~~~~~~~~~~
+
+The decoder drops a packet, and counts it, when it is one of these:
+
+* an unknown opcode (0x0 or 0x6 to 0xF)
+* a SHOT with ``x0 >= x1``, ``y0 >= y1``, ``x1 > 1024`` or ``y1 > 96``
+* a WINDOW with ``low > high``
+* a KERNEL or WINDOW that is not between stripes
+* a STRIPE_END that does not directly follow a SEGMENT_END (ignoring dropped
+  packets), such as one after a SHOT, a second STRIPE_END, or one right after
+  reset
+
+A dropped packet changes nothing else. The drop count of a segment counts the
+packets dropped after the previous segment's SEGMENT_END (or after reset) up to
+and including its own SEGMENT_END. It saturates at 511. Drops after the last
+SEGMENT_END of a stream are reported with the next segment, if one comes.
 
 Target code stream
 ------------------
@@ -326,8 +327,8 @@ Through bus
 -----------
 
 The value on ``defl_in`` in cycle ``n`` appears on ``defl_out`` in cycle
-``n + 2``. The bus passes two register stages, with no reset and no enable. In scan modes the
-stages shift as part of the chains.
+``n + 2``. The bus passes two register stages, with no reset and no enable. In
+scan modes the stages shift as part of the chains.
 
 Ordering rules
 --------------
@@ -350,7 +351,8 @@ Ordering rules
        gap after column 255 of the other set.
    * - Configuration copies
      - Stripe ``n`` uses copy ``n mod 2``. Writing that copy waits for stripe
-       ``n-2`` to return its last flags, and the reader waits for the write.
+       ``n-2`` to return its last flags, and the reader starts stripe ``n`` only
+       after the write.
    * - Column record and segment record of one segment
      - The column records first, in column order. Both can enter the FIFO in
        one cycle.
@@ -417,7 +419,7 @@ at the tile's edge.
    * - ``cfg_addr``
      - in
      - 5
-     - 0 to 15: window of that code; 16: kernel
+     - 0 to 15 select the window of that code, and 16 the kernel
    * - ``cfg_data``
      - in
      - 40
@@ -440,7 +442,7 @@ at the tile's edge.
      - Scan chains. ``scan_out`` is 0 in the RTL
 
 Columns carry their stripe tag (``col_copy``) through the nine-column window of
-the horizontal pass, and a position whose tag differs from the centre column's
+the horizontal pass, and a position whose tag differs from the center column's
 counts as zero, so stripes follow each other without a gap. A flush column
 counts as zero and produces no flags. The tile gives one ``flag_valid`` for each
 column that is not a flush column, in the order the columns entered, once four
@@ -450,13 +452,7 @@ same cycles, so all tiles raise ``flag_valid`` together.
 RTL freeze
 ----------
 
-The RTL in ``rtl/`` is frozen at commit 4bc24f6, where the saturating adder of
-the rasterizer took its final form. The first full pass through layout and
-sign-off of both levels called for no change to it. The top's remaining setup
-misses lie in the wires of the read-modify-write across the SRAM band, the
-mutants that survive at the top cannot reach its ports (each is masked by a
-valid bit, by gating that changes no register, or by a configuration write
-that replaces a reset value), and a surviving mutant is answered by a better test, never by a
-change to the design. From here on an RTL change needs a failing test, a
-report or a review finding as its reason, and it reopens every run that rests
-on the netlist.
+The RTL in ``rtl/`` is frozen at commit 4bc24f6. From here on an RTL change
+needs a failing test, a report or a review finding as its reason, and it
+reopens every run that rests on the netlist. A surviving mutant is answered by
+a better test, not by a change to the design.

@@ -2,7 +2,7 @@ Asity-DSV implementation plan
 =============================
 
 Asity-DSV is the dose-domain shot verifier of the mask writer's data path. It
-checks every shot of a writing stripe before the shot reaches the column: it
+checks every shot of a writing stripe before the shot reaches the column. It
 renders each 256-column segment at the assigned doses, convolves the dose map
 with the short-range proximity point spread (a 9x9 separable kernel), and
 compares the deposited dose with the pass window of each pixel's target code.
@@ -13,9 +13,8 @@ saves whole masks.
 
 The block is built in ASAP7 at 1.0625 GHz (941 ps) as one top level,
 ``dsv_top``, with six SRAMs and eight copies of one hardened partition,
-``dsv_tile``. The ports, formats and arithmetic are specified in the interface
-document. This document gives the structure, the sizes and how they were
-derived, the floorplan, the clocking and the power grid.
+``dsv_tile``. You find the ports, formats, arithmetic and ordering rules in
+*Asity-DSV interface*.
 
 Data flow
 ---------
@@ -63,7 +62,7 @@ convolved in the tiles, and its flags are reduced into the report stream.
    * - Flag reduction
      - ``dsv_flag_reduce``
      - top
-     - Column and segment records, the 32-entry report FIFO
+     - Column and segment records, the report FIFO
    * - Through bus
      - ``dsv_defl_pipe``
      - top
@@ -80,20 +79,20 @@ Sizing parameter
 ``8*LANES`` rows, the stripe buffer is ``128*LANES`` bits wide, the code buffer
 ``32*LANES`` bits, and the block produces ``8*LANES`` pixels per cycle. At
 ``LANES`` = 2 the three kit macros fakeram7_256x256, fakeram_256x128 and
-fakeram_256x64 fit exactly. The value is confirmed from the first synthesis:
-the tile's synthesized cell count times the growth measured at placement is
-compared with the estimate of 27,000 placed cells.
+fakeram_256x64 fit exactly. At the first synthesis the tile's count, times the
+growth measured at placement, came nearest the tile's budget (see `Budgets`_)
+with ``LANES`` = 2, because one lane would halve the datapath and three would
+add half again (run tile-synthesis-1).
 
 Throughput
 ~~~~~~~~~~
 
-The reader issues one column per cycle, so a segment is read in 256 cycles.
-The rasterizer needs two cycles for each shot column (a read and a write of the
-same address), so it keeps up while a segment has at most 128 shot columns.
-The target writer takes one beat per cycle, 256 per segment. A set becomes
-readable in the cycle of its last write, and the swap happens in the cycle in
-which the reader issues column 255 of the other set, so no cycle is lost at the
-boundary.
+The reader issues one column per cycle and the target writer takes one beat
+per cycle. The rasterizer needs a read and a write of the same address for
+each shot column, which sets the limit on shot columns per segment that
+*Asity-DSV interface* gives in section Rendering. Readiness of a set is decided
+in the cycle of its last write, so the swap (section Ordering rules of the
+interface) loses no cycle at the boundary.
 
 Configuration packets arrive between stripes and never enter the shot queue.
 The queue holds 16 decoded packets, so a full reload (SEGMENT_END, STRIPE_END,
@@ -104,24 +103,18 @@ leaves at least 16 queued shot columns, 32 cycles of rasterizer work, against
 Configuration copies
 ~~~~~~~~~~~~~~~~~~~~
 
-The decoder keeps one persistent configuration (552 bits). Each tile holds two
-copies, and stripe ``n`` uses copy ``n mod 2``. At a stripe's first packet the
-decoder writes the whole configuration into that stripe's copy over the
-``cfg_*`` broadcast, 17 writes in 17 cycles. The write waits until stripe
-``n-2`` has returned its last flags, and the reader does not start stripe ``n``
-before the write is complete. Stripe ``n-1`` takes at least 256 cycles to read,
-so in a sustained stream the write is complete long before it is needed, and
-the shot stream is never held for it. Only the next stripe's configuration
-packets wait while a write is pending, which happens when the report stream is
-stalled.
+The decoder keeps one persistent configuration (552 bits) and each tile holds
+two copies of it. At a stripe's first packet the decoder writes the whole
+configuration into that stripe's copy over the ``cfg_*`` broadcast, 17 writes
+in 17 cycles. Which copy a stripe uses, and what the write waits for, are
+ordering rules of *Asity-DSV interface*. The stripe before takes at least 256
+cycles to read, so in a sustained stream the write is complete long before it
+is needed, and the shot stream is never held for it. Only the next stripe's
+configuration packets wait while a write is pending, which happens when the
+report stream is stalled.
 
-Report credit
-~~~~~~~~~~~~~
-
-The report FIFO has 32 entries. The reader issues a real column only while the
-FIFO has room for one record for every column in flight plus one segment record
-for every segment end in flight. A stalled report stream therefore stops the
-reader, the buffers fill, and both input streams are held, with no record lost.
+The size of the report FIFO and the reader's credit against it are given in
+sections Report stream and Ordering rules of the interface.
 
 Clocks, reset and test
 ----------------------
@@ -157,12 +150,10 @@ cells and nets, and 10% on the SRAM macros, whose views are typical only.
 
 ASAP7 has no scan flop with an asynchronous reset, so every register resets
 synchronously. ``dsv_reset_sync`` holds a two-stage synchronizer of ``rst_n``,
-which ``test_mode`` bypasses. Each tile registers its ``rst`` input once more.
-The reset gates ``shot_ready``, ``target_ready`` and ``report_valid`` after
-their registers, so no port completes a transfer while the logic behind it is
-in reset. The minimum reset length of 4 cycles covers the two synchronizer
-stages, one cycle for the top's registers and one for the tiles' reset
-register.
+and each tile registers its ``rst`` input once more. The synchronized reset
+gates ``shot_ready``, ``target_ready`` and ``report_valid`` after their
+registers. What the reset does at the ports, and its minimum length, are
+given in section Clock, reset and handshakes of *Asity-DSV interface*.
 
 Clock gates are instantiated through ``dsv_clock_gate`` (ICGx1 of the LVT
 library) with ``scan_en`` on the test enable. Every enable includes the reset.
@@ -182,7 +173,7 @@ Floorplan
 Tile
 ~~~~
 
-The tile is sized for 58% utilization on its final database. With an estimate
+The tile is sized for 58% utilization on its final database. With the budget
 of 27,000 placed cells of about 0.12 um\ :sup:`2` (scan flops included), and a
 growth of 8 to 24% from synthesis to the routed database, the core needs
 
@@ -190,18 +181,23 @@ growth of 8 to 24% from synthesis to the routed database, the core needs
 
 a square of about 80 um. The flow recomputes the side from the synthesized
 area. The first synthesis gave 3,449 um\ :sup:`2` and the scan swap adds
-207 um\ :sup:`2`. With a growth of 1.08, since timing was met at placement,
+207 um\ :sup:`2`. The growth is taken as 1.08, at the low end of the range,
+because the placed tile met timing (run tile-place-1):
 
    3,656 um\ :sup:`2` x 1.08 / 0.58 = 6,807 um\ :sup:`2`,
 
-so the core is 82.4 by 82.6 um and the tile 85.1 by 85.3 um. Every signal pin and the clock pin are on the north edge. The
-tile routes signals on M1 to M5. Its supply grid is M1 and M2 rails with M5
-straps, which are its supply pins, and M6 and above stay free for the top.
+so the core is 82.4 by 82.6 um and the tile 85.1 by 85.3 um. The routed tile
+holds 3,939 um\ :sup:`2` of cells, a growth of 1.077, and fills 58.3% of its
+core with the taps (run top-closure-2).
+
+Every signal pin and the clock pin are on the north edge. The tile routes
+signals on M2 to M5 above the cells' M1 pins. Its supply grid is M1 and M2 rails with M5 straps, which
+are its supply pins, and M6 and above stay free for the top.
 
 Top
 ~~~
 
-The die has three horizontal bands: the north tile row, the centre band and
+The die has three horizontal bands: the north tile row, the center band and
 the south tile row, with plain channels of 12 um at most between tiles and
 between a row and the band.
 
@@ -223,15 +219,25 @@ between a row and the band.
    * - SRAMs in the band
      - 2 x (33.25 + 16.72 + 16.72) um plus 5 um pin channels
      - 163 um
-   * - Centre strip
-     - top logic of about 2,500 um\ :sup:`2` at under 50% (review R12)
+   * - Center strip
+     - the specification's 18,000 cells of top logic, about 2,500 um\ :sup:`2`,
+       at under 50% (*Design review*, R12)
      - 60 um
+
+The strip was sized before the top's budget was corrected (see `Cell
+counts`_). At about 42,000 cells the top's own logic spreads beyond the strip
+into the band above and below the SRAMs (run top-place-2).
 
 Tile ``t`` sits in column ``t/2``, tile ``2k`` in the north row (mirrored, MX)
 and ``2k+1`` in the south row (R0), so every tile faces the band. The five
 tiles that read any pixel row lie within three adjacent columns.
 
-Set A of the SRAMs stands west of the centre strip (256x256 nearest, then
+The shot and target streams, the clock, reset and the test inputs enter on the
+north edge. The report stream and ``scan_out`` leave on the south edge, and the
+through bus crosses from west to east along the band. *Asity-DSV integration* lists the edge and
+layer of every port in section Ports.
+
+Set A of the SRAMs stands west of the center strip (256x256 nearest, then
 256x128, then 256x64), mirrored so that the pin edge faces east. Set B stands
 east of it in R0 with the pins facing west. The SRAMs obstruct M1 to M4 only,
 so the wires of the farther SRAMs and the distribution cross them on M6. The
@@ -246,19 +252,21 @@ In the band and the channels the mesh reaches the M5 and M6 straps through M7
 straps (0.544 um wide, 10.8 um pitch), and over each tile it reaches the
 tile's M5 straps through via stacks. No stack runs from M5 to M8 outside the
 tiles, because each one lands a pad under the M8 strap that cuts the M6 tracks,
-and M6 is the only horizontal layer over the SRAMs. Power arrives from flip-chip bumps on a regular array, each rail with a
-bump every 50 um in both directions. Each bump is modelled as feed points along
-the M9 straps under its 16 um pad.
+and M6 is the only horizontal layer over the SRAMs. Power arrives from
+flip-chip bumps on a regular array, each rail with a bump every 50 um in both
+directions. Each bump is modeled as feed points along the M9 straps under its
+16 um pad.
 
 The static drop budget of 3% per rail is shared between the levels, because
-their drops add: 1.0% (6.3 mV at 0.63 V) inside the tile and 2.0% (12.6 mV) in
-the top. The SRAMs are taken at 5, 3 and 2 mW for the 256x256, 256x128 and
-256x64, which are estimates.
+their drops add. The tile has 1.0% and the top 2.0%. ``signoff`` runs the
+static analysis at the 0.70 V typical supply, so these are 7.0 mV and 14.0 mV.
+The SRAMs are taken at 5, 3 and 2 mW for the 256x256, 256x128 and 256x64,
+which are estimates.
 
 Clock tree
 ----------
 
-The clock enters on the north edge at the centre channel and reaches the centre
+The clock enters on the north edge at the center channel and reaches the center
 of the band. One tree serves the band's registers and the eight tile clock
 pins, balanced against each tile's own insertion delay. The SRAM clock pins are
 connected to the register tree after it is built, so that the tree builder
@@ -274,35 +282,120 @@ Budgets
    * - Item
      - Plan
      - Check
-   * - Tile cells
-     - 27,000 placed at ``LANES`` = 2
-     - placed count, synthesis count under the locked ceiling
-   * - Top cells
-     - 42,000 placed of its own (first placement; the planning estimate was
-       18,000)
-     - placed count, synthesis count under the locked ceiling
-   * - Whole design
-     - about 265,000 placed cells (planning estimate 234,000); 294,711 on
-       the final databases, of which 19,192 are hold buffers and 7,373
-       clock-tree cells
-     - project script on both final databases
+   * - Cells
+     - placed counts, see `Cell counts`_
+     - placement reports, ``signoff``'s size ceiling on the synthesized
+       netlists, ``make check-cells-final`` on the final databases
    * - Tile utilization
-     - 58%
-     - project script on the routed tile
+     - 58% on the final database
+     - ``make check-routed``
    * - SLVT share
      - 32% of cells at most
-     - project script at each level
+     - ``make check-cells-final`` at each level
    * - Static drop
      - 1.0% tile, 2.0% top
      - ``signoff`` at each level
    * - Throughput
-     - 256 cycles per segment
+     - as given in *Asity-DSV interface*, section Rendering
      - ``FIGURE segment_cycles`` in the sustained workload
 
-The top's own logic came out well above the planning estimate of 18,000
-placed cells. The report FIFO with two write ports takes about 10,000 cells,
-the rasterizer's 24 saturating adders and contribution products with their
-registers about 12,700, and the decoder's queue and persistent configuration
-about 6,600. The function is as specified, so the estimate is corrected here
-rather than the logic. The synthesized count (39,832) stays under the locked
-ceiling of 1.5 times 36,000.
+Cell counts
+~~~~~~~~~~~
+
+The cell budgets are placed counts at ``LANES`` = 2, read from each level's
+placement report with taps left out, so they hold no hold buffers and no
+clock tree. The whole design counts eight tiles and the top's own cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Specification
+     - Plan
+     - Placed
+     - Run
+   * - ``dsv_tile``
+     - 27,000
+     - 27,000
+     - 27,896 (+3.3%)
+     - release-3
+   * - ``dsv_top``, own cells
+     - 18,000
+     - 42,000
+     - 43,659 (+4.0%)
+     - top-closure-4, the same placement in release-3
+   * - Whole design
+     - 234,000
+     - 258,000
+     - 266,827 (+3.4%)
+     - 8 x 27,896 + 43,659
+
+The top's own logic came out well above the specification's estimate. The
+report FIFO with two write ports takes about 10,000 cells, the rasterizer's 24
+saturating adders and contribution products with their registers about
+12,700, and the decoder's queue and persistent configuration about 6,600
+(run top-place-1). These three units alone hold about 29,300 cells, against
+18,000 for the whole top in the estimate. The function is as specified, so the
+estimate is corrected rather than the logic. The corrected figure, 42,000, is
+the first placement's 42,031 cells, rounded.
+
+The size ceiling of ``signoff`` is 1.5 times the planned cells of the locked
+limits, which take twice the specification's estimates. The synthesized
+counts, 27,698 for the tile and 40,450 for the top, stay under it (run
+release-3).
+
+After placement the flow adds hold buffers and the clock tree, and its later
+repair stages add buffers. ``make report-cell-growth`` sorts the cells of both
+final databases by the step that added them (run release-3, on the same
+databases as top-closure-6):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesis and scan
+     - Lockup latches
+     - Hold buffers (on paths into scan inputs alone)
+     - Clock tree
+     - Repair buffers
+     - Port buffers
+     - Final
+   * - ``dsv_tile``
+     - 27,132
+     - 0
+     - 1,992 (1,340)
+     - 731
+     - 540
+     - 228
+     - 30,623
+   * - ``dsv_top``
+     - 37,792
+     - 16
+     - 3,256 (1,327)
+     - 1,525
+     - 6,409
+     - 729
+     - 49,727
+   * - Whole design
+     - 254,848
+     - 16
+     - 19,192 (12,047)
+     - 7,373
+     - 10,729
+     - 2,553
+     - 294,711
+
+The port buffers and the repair buffers of placement are already in the placed
+counts. From placement to the final database the tile grows by 2,727 cells
+(+9.8%), 2,723 of them hold buffers and clock tree, and the top by 6,068
+(+13.9%), of which hold buffers and clock tree are 4,781 and the later repair
+stages' buffers the rest. These splits are by subtraction from the two
+reports. In the tile most hold buffers sit on scan shift paths, where a flop's
+QN drives the next SI directly (run tile-route-1).
+
+On the final databases the whole design is 294,711 cells, 14.2% over the
+corrected plan of 258,000 and 25.9% over the specification's 234,000. Of the
+60,711 cells over the specification's estimate, the top's own are 31,727 and
+the tiles' 8 x 3,623. ``make check-cells-final`` compares the final counts with
+27,000, 42,000 and 234,000 within 15%, and reports the top (+18.4%) and the
+whole design (+25.9%) as missed (run release-3).

@@ -242,6 +242,28 @@ estimates.
      - pass
      - top 49,727
      - 109,064 die
+   * - :doc:`eco-route-1`
+     - c703652
+     - dsv_top
+     - incremental detailed route of the ECO stages, cause of DRT-1231
+     - +2.8 after the repair stage (estimate)
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0 router violations
+     - top 49,726
+     - 109,064 die
+   * - :doc:`top-closure-7`
+     - 47b470c
+     - dsv_top
+     - rebuilt from the route stage, sign-off, flat timing, hand-off
+     - +2.9 (estimate)
+     - 0
+     - +5.4 (FF)
+     - 0
+     - pass
+     - top 49,727
+     - 109,064 die
    * - :doc:`flat-timing-1`
      - a231afd
      - both

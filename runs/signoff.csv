@@ -18,11 +18,11 @@ dsv_top,core_area_um2,109064
 dsv_top,die_area_um2,109064
 dsv_top,excepted_endpoints,5016
 dsv_top,exceptions,8
-dsv_top,hold_slack_ns,0.004074
+dsv_top,hold_slack_ns,0.005361
 dsv_top,max_delays_ns,10.941
 dsv_top,period_ns,0.941
-dsv_top,power_mw,112.323
-dsv_top,setup_slack_ns,0.004797
+dsv_top,power_mw,112.306
+dsv_top,setup_slack_ns,0.002902
 dsv_top,synth_cells,40450
 dsv_top,timed_endpoints,47851
-dsv_top,wire_length_um,701487
+dsv_top,wire_length_um,701624
