@@ -351,9 +351,9 @@ Reset
 synchronizer, so you may assert and release it at any time, and its wire is
 bounded to one period with no hold requirement. Hold it low, with ``clk``
 running, for at least 4 rising edges of ``clk``, the minimum that
-*Asity-DSV interface* gives in section Reset. That section also gives what
-the ports show during and after reset, and the state that the block starts
-from. While the block is in reset, ``shot_ready``, ``target_ready`` and
+*Asity-DSV interface* gives in section Clock, reset and handshakes. That
+section also gives what the ports show during and after reset, and the state
+that the block starts from. While the block is in reset, ``shot_ready``, ``target_ready`` and
 ``report_valid`` are 0, so no stream completes a transfer, and ``defl_out``
 keeps following ``defl_in``.
 
