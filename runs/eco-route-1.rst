@@ -121,10 +121,12 @@ ripped up to clear violations. The repair stage's report of trial 2:
    wall time     2694 s
 
 After the full route of :doc:`release-3` the same stage had setup -1.2 ps
-and hold +3.8 ps at FF, so timing is better, not worse. The touched nets had
-already lost their wires to the incremental global route
-(``global_route -end_incremental``), which is why only the 37 cut nets are
-counted as taken off. The stage was run once, in a scratch folder, with the
+and hold +3.8 ps at FF, so the stage's timing is better, not worse. At the
+end of the chain the top keeps less setup margin than before (+2.9 ps
+against +4.8 ps), because the threshold-voltage stage then had no miss to
+mend (:doc:`top-closure-7`). Only the 37 cut nets are counted as taken off,
+so the touched nets had no wires left by then: the incremental global route
+(``global_route -end_incremental``) evidently removes them. The stage was run once, in a scratch folder, with the
 committed script. Its outputs were placed in the build folder after
 ``make build/dsv_top/eco.hash`` had recorded the script's new hash, and the
 later stages were built from them by ``make top``.
