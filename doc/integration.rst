@@ -12,9 +12,10 @@ again here.
 
 The block is not signed off. The tile passes a whole sign-off run (SIGNOFF
 PASS). The top ends in SIGNOFF OPEN with 29 checks passed and the mutant
-check alone open. The top's figures here come from run top-closure-7, which
-rebuilt it from the route stage of run release-3, and the tile's from run
-release-3, a clean build of commit f6c1c52. Figures at the top are estimates for the reasons given in
+check alone open. This is release 1.0, commit d100c93 (tag ``v1.0``), and
+its figures come from run release-4, a build of that commit from a clean
+clone and an empty build folder, unless a run is named. Figures at the top
+are estimates for the reasons given in
 `What the figures rest on`_, and `Open items`_ lists what is missing.
 
 Hand-off files
@@ -73,17 +74,21 @@ Every file can be rebuilt from the repository with the tools that the README
 lists and the kit's ASAP7 platform in ``$FLOW_HOME``. ``make signoff`` builds
 both levels from the RTL to GDS and views, runs sign-off at both levels and
 the project's checks. ``make handoff`` then collects the views, and
-``make tile`` and ``make top`` build one level each. In run release-3,
-``make signoff`` took 5 h 0 min from an empty build folder and its largest
-process held 28.3 GB, so run it with nothing else large beside it.
+``make tile`` and ``make top`` build one level each. In run release-4,
+``make signoff`` took 4 h 0 min from an empty build folder, its largest
+process held 31.9 GB, and ``make handoff`` then took 200 s. Run them with
+nothing else large beside them.
 
 Keep ``THREADS`` at its default of 8. It is an input of every stage, and
 another value rebuilds every stage below the target.
 
-The clean build of run release-3 gave every DEF, GDS and view of the build
-on record byte for byte, and its SPEFs differed only in the ``*DATE`` line.
-When you compare a rebuild with the manifest, compare the SPEFs without
-that line.
+The clean build of run release-4 gave every DEF, GDS, view and hand-off
+file of the build on record byte for byte, with two exceptions. The SPEFs
+differ in their ``*DATE`` line. The top's three SDCs hold the same lines,
+but the SRAM derates come in another order, which ``write_sdc`` takes from
+the order of the loaded library cells. When you compare a rebuild with the
+manifest, compare the SPEFs without the date line and the top's SDCs
+without the order of their lines.
 
 Outline, pins and layers
 ------------------------
@@ -130,7 +135,7 @@ The block has one supply, VDD and VSS. In the top, M1 and M2 rails and M5 to
 M7 straps feed the cells and SRAMs, an M8 and M9 mesh spans the die, and via
 stacks from M8 reach each tile's M5 straps. The M9 straps run in pairs of
 VDD and VSS, 1.6 um wide and 2.4 um apart, every 8.0 um, and end at the
-die's edge like the supply pins on them (run top-closure-7).
+die's edge like the supply pins on them (runs top-closure-7 and release-4).
 
 Sign-off feeds the mesh from flip-chip bumps on a regular array, with a bump
 of each rail every 50 um in both directions. One VDD bump row and column pass
@@ -157,7 +162,7 @@ their drops add, and each level's share is its limit in the table.
      - 2.0%
      - 0.89%
      - 0.94%
-     - top-closure-6, worst rail 0.94% again in top-closure-7
+     - release-4, the same in top-closure-6 and top-closure-7
    * - ``dsv_tile``, at TT
      - 1.0%
      - 0.16%
@@ -208,7 +213,8 @@ The mean depends on what is timed. At the top the tiles are timing models, so
 their registers are not in the mean. Flat, the tiles' registers join it, and
 the reference moves 6.2 ps earlier at FF and 14.3 ps earlier at SS (run
 top-closure-5). The hold stage swaps cells on the input ports' hold paths to
-RVT to leave margin for that shift (28 cells in run top-closure-7). It also
+RVT to leave margin for that shift (28 cells in runs top-closure-7 and
+release-4). It also
 swaps the cells on paths into the tiles' inputs with under 35 ps of setup
 slack to SLVT, because flat timing read such a path 25 ps worse than the
 tile's views did (run top-closure-7).
@@ -434,17 +440,17 @@ Power
 
 Sign-off gives 112.3 mW for the top at TT and the functional period, on the
 sustained workload of the top's testbench with the extracted parasitics
-(112.31 mW in run top-closure-7, 112.32 mW in runs top-closure-6 and
-release-3). The workload gives
+(112.31 mW in runs release-4 and top-closure-7, 112.32 mW in runs
+top-closure-6 and release-3). The workload gives
 every segment 128 shot columns, leaves no gap on the input streams and no
 stall on the report stream, and contains configuration reloads at stripe
 boundaries and a fully flagged stripe of 32 segments. It runs 14,717 ns.
 Its activity comes from a simulation without cell delays, so glitch power
 is left out.
 
-Of the total, 85.0 mW is macro power (run top-closure-6). Each tile counts
+Of the total, 85.0 mW is macro power (runs top-closure-6 and release-4). Each tile counts
 with the 5.849 mW that the tile's own sign-off measured on tile 0's activity
-in the same workload (run release-3). Each SRAM counts with what the kit's
+in the same workload (runs release-3 and release-4). Each SRAM counts with what the kit's
 typical Liberty states plus the specification's estimate of 5, 3 and 2 mW
 for the 256x256, 256x128 and 256x64. The top's power is therefore an
 estimate, and so is its drop.
@@ -481,28 +487,28 @@ Results
      - Basis
    * - Setup at SS, top in sign-off
      - +2.9 ps
-     - top-closure-7
+     - release-4
      - estimate
    * - Hold at FF, top in sign-off
      - +5.4 ps
-     - top-closure-7
+     - release-4
      - estimate
    * - Flat timing, both levels
      - setup +2.9 ps at SS, hold +5.4 ps at FF and +15.2 ps at SS, no miss
        in any mode
-     - top-closure-7
+     - release-4
      - estimate (SRAM views)
    * - Skew through the hierarchy, flat
      - 51.3 ps at SS, 36.3 ps at FF
-     - top-closure-7
+     - release-4
      - estimate (SRAM views)
    * - Slew and capacitance, flat
      - no pin over the Liberty's limits, the tiles' inputs included
-     - top-closure-7
+     - release-4
      - estimate (SRAM views)
    * - Tile setup at SS, hold at FF
      - +15.8 ps, +9.3 ps
-     - top-closure-2, release-3
+     - release-4
      - tile alone
    * - Throughput
      - 256 cycles per segment
@@ -510,19 +516,19 @@ Results
      - RTL testbench
    * - Equivalence and gate-level testbench, top
      - passed (equiv 6 of 6, gatesim 18 of 18)
-     - top-closure-7
+     - release-4
      - final netlist
    * - DRC and LVS, top
      - passed, 0 violations
-     - top-closure-7
+     - release-4
      - a fifth of the die, SRAMs as black boxes
    * - Scan shift
      - 16 chains pass, the self-test fails chain 5 alone
-     - top-closure-7
+     - release-4
      - netlists, no cell delays
    * - SLVT share (limit 32%)
      - tile 11.7%, top 16.1%, whole design 12.5%
-     - top-closure-7
+     - release-4
      - final databases
 
 Open items
@@ -539,12 +545,12 @@ Open items
      - 25 of 30 caught (83.3%) against 26 (85%), and 24 when one
        set-aside analysis does not end in time. The survivors cannot be
        seen at the top's ports.
-     - top-closure-7, release-3
+     - release-4, top-closure-7, release-3
    * - Top's own cells
      - 49,727 on the final database against a plan of about 42,000 placed
        (+18.4%, outside the 15% band); 43,659 placed
-     - top-closure-4, top-closure-7
+     - final release-4, placed top-closure-4
    * - Cells of the whole design
      - 294,711 on the final databases against about 234,000 (+25.9%);
        266,827 placed
-     - top-closure-7
+     - final release-4, placed top-closure-7

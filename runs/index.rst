@@ -264,6 +264,17 @@ estimates.
      - pass
      - top 49,727
      - 109,064 die
+   * - :doc:`release-4`
+     - d100c93
+     - both, clean clone
+     - release 1.0: make signoff and make handoff, 4 h 4 min; same DEF, GDS, views and hand-off as the record
+     - +2.9 (estimate)
+     - 0
+     - +5.4 (FF)
+     - 0
+     - pass
+     - top 49,727
+     - 109,064 die
    * - :doc:`flat-timing-1`
      - a231afd
      - both

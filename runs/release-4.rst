@@ -1,0 +1,123 @@
+Release build 4: release 1.0
+============================
+
+``make signoff`` and then ``make handoff`` from a clean clone of commit
+d100c93, the release commit of release 1.0, from an empty build folder, with
+an empty ``HOME`` and no other environment than ``PATH`` (the system
+folders), ``FLOW_HOME``, ``PYTHON_EXE``, ``THREADS=8`` and ``TMPDIR``, as
+CI runs. Both came through: both levels were built from the RTL to GDS and
+views, both were signed off, every check ran, and the hand-off was built and
+read back. It is the first build of the current flow from an empty folder:
+the top of :doc:`top-closure-7` had been built from the route stage of
+:doc:`release-3`. Figures at the top rest on the tile's views and the SRAMs'
+typical views, so they are estimates.
+
+Nothing else ran on the machine during the build apart from read-only
+comparisons of finished files with the build folder on record (one
+``sha256sum`` or ``cmp`` at a time).
+
+Time
+----
+
+From ``build/signoff/summary.txt``, the stage reports and ``/usr/bin/time``:
+
+.. code-block:: text
+
+   build-tile             PASS    1015 s
+   signoff-tile           PASS     740 s  SIGNOFF PASS dsv_tile: 27 passed (beside build-top)
+   build-top              PASS   10936 s
+     synth 37 s, floorplan 6 s, grid 90 s, place 350 s, clock 175 s,
+     global route 2,594 s, route 3,329 s, eco 2,013 s (incremental route,
+     37 nets' wires taken off beside the 172 changed nets, 0 violations),
+     vt 68 s, fix 1,886 s (34 nets routed again, 0 violations), hold 106 s,
+     GDS and views 282 s
+   signoff-top            PASS    1831 s  SIGNOFF OPEN dsv_top: 29 passed; open: mutants
+   check-routed           PASS      24 s
+   check-cells            PASS      12 s
+   check-fourstate        PASS       3 s
+   check-scan             PASS     207 s
+   check-scan-selftest    PASS     223 s
+   check-flat-timing      PASS     171 s
+   make signoff                  14422 s, 0 failed   (4 h 0 min; largest process 31.9 GB resident)
+   make handoff                    200 s, PASS        (views up to date; SDCs 96 s, read-back 98 s)
+   total                         14623 s             (4 h 4 min)
+
+Against :doc:`release-3` (18,021 s), the top's build took 3,439 s less.
+The repair and slew fix stages now route only their changed nets
+(:doc:`eco-route-1`) and took 1,516 s and 1,444 s less than their full
+routes there. The route stage, whose DEF is the same, ran 394 s faster, for
+a cause that was not traced.
+The largest process held 31.9 GB, against 28.3 GB there.
+
+Results
+-------
+
+.. code-block:: text
+
+   dsv_tile  SIGNOFF PASS, 27 passed (lock not applicable in the clone; goals now pass)
+             setup_slack_ns=0.015763 hold_slack_ns=0.009333 power_mw=5.8487
+             die_area_um2=7261.07 (goal at most 7,262)
+   dsv_top   SIGNOFF OPEN, 29 passed; open: mutants, 25 of 30 (83.3%, at least 85%),
+             3 set aside (1, 13, 23), survivors 8, 9, 11, 18, 19; control 20 of 20
+             setup_slack_ns=0.002902 hold_slack_ns=0.005361 power_mw=112.306
+             ir_drop_pct=0.936 wire_length_um=701,624 die_area_um2=109,063.5
+             bench_segment_cycles=256; goals and the record check pass
+   flat      setup +2.9 ps at SS, hold +5.4 ps at FF and +15.2 ps at SS, skew 51.3 ps
+             at SS and 36.3 ps at FF, no pin over the Liberty's limits; every session passed
+   cells     tile 30,623, top 49,727 (+18.4%, missed), whole 294,711 (+25.9%, missed);
+             SLVT tile 11.7%, top 16.1%, whole 12.5%
+   scan      16 chains, 29,107 scan flops, pass; the self-test with chain 5 cut fails chain 5 alone
+   routed    no supply pin off VDD and VSS, floorplan checks 8 passed; four-state pass
+   handoff   24 files of both levels and manifest.tsv, every view read back (PASS);
+             every file's commit d100c93
+
+Every figure is the one of :doc:`top-closure-7` and, for the tile, of
+:doc:`release-3`, and the mutant check's verdicts are those of
+top-closure-7's run. The sign-off runs of ``make signoff`` do not record:
+the record check compared each figure with ``runs/signoff.csv`` and passed.
+
+The lock check had nothing to compare in the clone, whose folder has no
+specification lock beside it, as in CI; in the project's own checkout it
+passed in :doc:`top-closure-7`.
+
+Same results as the build folder on record
+------------------------------------------
+
+Every result of the clean build was compared by sha256 with the build
+folder of :doc:`top-closure-7`:
+
+.. code-block:: text
+
+   tile     synth.v; floorplan, place, clock, grt, droute, final .odb; final.def,
+            final.gds; views .lib (SS, TT, FF), .lef, .v, .sdc, .gds             same
+   tile     final.spef and views .spef (SS, TT, FF)                            same but the *DATE line
+   top      synth.v; floorplan, pdn, place, clock .odb; bump and voltage files  same
+   top      routed, final, vt, fix, hold .def; final.gds;
+            views .lib (SS, TT, FF), .lef, .v, .sdc, .gds                       same
+   top      routed, final, fix .spef and views .spef (SS, TT, FF)               same but the *DATE line
+   top      droute, routed (152 bytes), eco_route, final, vt (182),
+            fix, hold (893) .odb                                               differ in place, same size
+   top      groute.odb                                                          differs (24 bytes longer)
+   handoff  both levels' GDS, LEF, netlist, Liberty (SS, TT, FF); the tile's SDCs   same
+   handoff  SPEF (SS, TT, FF) of both levels                                    same but the *DATE line
+   handoff  the top's SDCs (func, capture, shift)                               same lines, other order
+   flat     build/checks/flat_timing/summary.txt                               same but its times and
+                                                                               the SPEFs' sha256
+
+Each top database from the detailed route on differs from the one on
+record in a few hundred bytes, at the same size, while the DEF written from
+it and the SPEF extracted from it are the same; :doc:`release-3` saw the same.
+The global-route database differs throughout and is 24 bytes longer, and
+the routed DEF built from it is the same. What differs in the databases
+was not traced.
+
+The top's hand-off SDCs hold the same lines as those on record, but the
+SRAM derates (each written three times, once per corner's library) come in
+another order: ``write_sdc`` orders them by the loaded library cells,
+whose order varies between sessions. The manifest therefore carries other
+sha256 values for these three files and for the SPEFs; compare them
+without the order of their lines and without the ``*DATE`` line.
+
+The build folder on record keeps its top from :doc:`top-closure-7`. This
+run shows that ``make signoff`` from the committed files gives the same
+cells, wires, parasitics, GDS and views.

@@ -10,14 +10,14 @@ eight copies of a hardened convolution tile, `dsv_tile`.
 
 ![Routed top level: eight tiles in two rows around the SRAM band](doc/images/dsv_top_routed.png)
 
-The routed top (run top-closure-7, M2 to M7 drawn) has four tiles in each row,
+The routed top (run release-4, M2 to M7 drawn) has four tiles in each row,
 the north row mirrored so that every tile's pins face the band. The band holds
 the two SRAM sets on either side of the top's own logic.
 
-Release 1.0 is being prepared. The top's figures below come from run
-top-closure-7 (commit 47b470c), which rebuilt the top from its route stage
-with the incremental ECO route. The tile's come from run release-3, a clean
-build of commit f6c1c52, and the tile has not changed since.
+This is release 1.0, commit d100c93 (tag `v1.0`). Every figure below comes
+from run release-4, a build of that commit from a clean clone and an empty
+build folder (`make signoff`, then `make handoff`), unless the table names an
+earlier run. The commits after d100c93 change only documents.
 
 ## Targets and measured results
 
@@ -26,25 +26,25 @@ SRAMs' typical views, so they are estimates. Run records are in `runs/`.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (26 checks passed), top SIGNOFF OPEN (29 passed, mutants open) | tile release-3 (f6c1c52), top top-closure-7 (47b470c) |
-| Setup at SS, 941 ps | slack at least 0 with 28 ps uncertainty and 5% OCV | tile +15.8 ps, top +2.9 ps in sign-off and in flat timing, the one-cycle distribution and the two-stage through bus included | tile release-3 (f6c1c52), top top-closure-7 (47b470c) |
-| Hold at SS and FF | slack at least 0 with 8 ps uncertainty | tile +9.3 ps at FF, top +5.4 ps at FF in sign-off and in flat timing, +15.2 ps at SS in flat timing | tile release-3 (f6c1c52), top top-closure-7 (47b470c) |
-| Port budgets | as in *Asity-DSV integration*, section Ports | met in every mode at both corners | top-closure-7 (47b470c) |
-| Slew and capacitance | the Liberty's limits (320 ps slew) | no pin over at either level, the tiles' inputs included | top-closure-7 (47b470c) |
-| Skew through the hierarchy | at most 100 ps between registers that share a path | 51.3 ps at SS, 36.3 ps at FF (flat timing) | top-closure-7 (47b470c) |
-| Throughput | one segment per 256 cycles | 256 cycles (`FIGURE segment_cycles` in the sustained workload) | function-1 (d0f4788), the bench again in top-closure-7 (47b470c) |
-| Tile cells | 27,000 placed | 27,896 placed (+3.3%), 30,623 final | release-3 (f6c1c52) |
-| Top's own cells | 42,000 placed, corrected from the specification's 18,000 | 43,659 placed (+4.0%), 49,727 final | top-closure-4 (8723fca), the same placement in release-3 (f6c1c52) and top-closure-7 (47b470c) |
-| Whole design | 258,000 placed (8 x 27,000 + 42,000), corrected from the specification's 234,000 | 266,827 placed (+3.4%), 294,711 final | top-closure-7 (47b470c) |
-| SLVT share | at most 32% of cells | tile 11.7%, top 16.1%, whole design 12.5% | top-closure-7 (47b470c) |
-| Tile utilization | 58% on the final database | 58.3% | release-3 (f6c1c52) |
-| Static IR drop | tile 1.0%, top 2.0% (3% per rail together) | tile 0.16% VDD and 0.17% VSS, top 0.94% on the worst rail, on the SRAMs' estimated power | tile top-closure-2 (8ed236c), top top-closure-7 (47b470c) |
-| Scan | full scan, 16 chains through the tiles | 16 chains, 29,107 scan flops, shift clean, and with chain 5 cut only chain 5 fails | top-closure-7 (47b470c) |
-| Reset | no control output unknown after reset (Icarus) | passed | release-3 (f6c1c52) |
-| Mutants | 85% of 30 (26), 70% of 20 in control | tile 29 of 30 and 19 of 20, top 25 of 30 (open) and 20 of 20 | top top-closure-7 (47b470c), tile figures in function-2 (7b2f0c3) |
-| Coverage | 90% of lines and branches | passed at both levels | tile release-3 (f6c1c52), top top-closure-7 (47b470c) |
-| DRC and LVS | no class of error beyond a stock block's | passed at both levels, the top's deck on 228 of 1,140 windows | tile release-3 (f6c1c52), top top-closure-7 (47b470c) |
-| Outline | the frozen outline (goals of at most 7,262 and 109,064 um2) | die 375.408 x 290.520 um (109,063.5 um2), tile 85.104 x 85.320 um (7,261.1 um2), both goals passed | top-closure-7 (47b470c) |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (27 checks passed), top SIGNOFF OPEN (29 passed, mutants open) | release-4 (d100c93) |
+| Setup at SS, 941 ps | slack at least 0 with 28 ps uncertainty and 5% OCV | tile +15.8 ps, top +2.9 ps in sign-off and in flat timing, the one-cycle distribution and the two-stage through bus included | release-4 (d100c93) |
+| Hold at SS and FF | slack at least 0 with 8 ps uncertainty | tile +9.3 ps at FF, top +5.4 ps at FF in sign-off and in flat timing, +15.2 ps at SS in flat timing | release-4 (d100c93) |
+| Port budgets | as in *Asity-DSV integration*, section Ports | met in every mode at both corners | release-4 (d100c93) |
+| Slew and capacitance | the Liberty's limits (320 ps slew) | no pin over at either level, the tiles' inputs included | release-4 (d100c93) |
+| Skew through the hierarchy | at most 100 ps between registers that share a path | 51.3 ps at SS, 36.3 ps at FF (flat timing) | release-4 (d100c93) |
+| Throughput | one segment per 256 cycles | 256 cycles (`FIGURE segment_cycles` in the sustained workload) | function-1 (d0f4788), the bench again in release-4 (d100c93) |
+| Tile cells | 27,000 placed | 27,896 placed (+3.3%), 30,623 final | placed release-3 (f6c1c52), final release-4 (d100c93); the placed database is the same by sha256 |
+| Top's own cells | 42,000 placed, corrected from the specification's 18,000 | 43,659 placed (+4.0%), 49,727 final | placed top-closure-4 (8723fca), final release-4 (d100c93); the placed database is the same by sha256 |
+| Whole design | 258,000 placed (8 x 27,000 + 42,000), corrected from the specification's 234,000 | 266,827 placed (+3.4%), 294,711 final | placed top-closure-7 (47b470c), final release-4 (d100c93) |
+| SLVT share | at most 32% of cells | tile 11.7%, top 16.1%, whole design 12.5% | release-4 (d100c93) |
+| Tile utilization | 58% on the final database | 58.3% | release-4 (d100c93) |
+| Static IR drop | tile 1.0%, top 2.0% (3% per rail together) | tile 0.16% VDD and 0.17% VSS, top 0.94% on the worst rail, on the SRAMs' estimated power | release-4 (d100c93) |
+| Scan | full scan, 16 chains through the tiles | 16 chains, 29,107 scan flops, shift clean, and with chain 5 cut only chain 5 fails | release-4 (d100c93) |
+| Reset | no control output unknown after reset (Icarus) | passed | release-4 (d100c93) |
+| Mutants | 85% of 30 (26), 70% of 20 in control | tile 29 of 30 and 19 of 20, top 25 of 30 (open) and 20 of 20 | release-4 (d100c93) |
+| Coverage | 90% of lines and branches | passed at both levels | release-4 (d100c93) |
+| DRC and LVS | no class of error beyond a stock block's | passed at both levels, the top's deck on 228 of 1,140 windows | release-4 (d100c93) |
+| Outline | the frozen outline (goals of at most 7,262 and 109,064 um2) | die 375.408 x 290.520 um (109,063.5 um2), tile 85.104 x 85.320 um (7,261.1 um2), both goals passed | release-4 (d100c93) |
 
 The cell budgets are placed counts, and the whole design counts eight tiles
 and the top's own cells. Where the final databases' cells come from
@@ -76,9 +76,10 @@ check, throughput, the outline goals, tile utilization, coverage and the
 tile's mutants. ECOs on the routed top route only their changed nets (run
 eco-route-1), and `make handoff` builds and reads back every view of both
 levels. The RTL is frozen at commit 4bc24f6 (*Asity-DSV interface*, section
-RTL freeze). The top of run top-closure-7 was built by `make` from the route
-stage of run release-3, whose clean clone of f6c1c52 rebuilt both levels in
-one piece. No clean build of the current commit has been run yet.
+RTL freeze). Run release-4 built release 1.0 from a clean clone in one
+piece and gave the same DEFs, GDS, views and hand-off files as the build on
+record, the SPEFs but for their date line and the top's hand-off SDCs but
+for the order of their lines.
 
 ## Documents
 
@@ -122,8 +123,8 @@ with another value, a check target included, rebuilds every stage below it.
 `make signoff` is the release build. It signs off the tile (four jobs) beside
 the top's build, then the top alone at `SIGNOFF_JOBS` jobs (12 unless set),
 and then runs the project's checks, with every step's time in
-`build/signoff/summary.txt`. From an empty build folder it takes about 5 hours
-(run release-3). Its largest process held 28.3 GB (run release-3) and the
+`build/signoff/summary.txt`. From an empty build folder it took 4 h 0 min
+(run release-4). Its largest process held 31.9 GB (run release-4) and the
 top's sign-off up to 15 GB (run top-closure-4), so run it with nothing else
 large on the machine.
 
@@ -131,7 +132,7 @@ large on the machine.
 with the GDS, the LEF, Liberty at SS, TT and FF, the netlist, the SPEF of each
 corner and an SDC for each of the modes `func`, `capture` and `shift`, and
 writes `build/handoff/manifest.tsv`. It then reads every view back in
-OpenROAD and KLayout, in about 4 minutes (run top-closure-7). The kit has one
+OpenROAD and KLayout, in 200 s after `make signoff` (run release-4). The kit has one
 RC rule set, so a level's three SPEFs hold one extraction and differ only in
 their date line. *Asity-DSV integration* describes each file.
 
