@@ -56,7 +56,8 @@ Results
 
    dsv_tile  SIGNOFF PASS, 27 passed (lock not applicable in the clone; goals now pass)
              setup_slack_ns=0.015763 hold_slack_ns=0.009333 power_mw=5.8487
-             die_area_um2=7261.07 (goal at most 7,262)
+             die_area_um2=7261.07 (goal at most 7,262), IR drop 0.16% VDD and 0.17% VSS,
+             mutants 29 of 30 and 19 of 20 in control
    dsv_top   SIGNOFF OPEN, 29 passed; open: mutants, 25 of 30 (83.3%, at least 85%),
              3 set aside (1, 13, 23), survivors 8, 9, 11, 18, 19; control 20 of 20
              setup_slack_ns=0.002902 hold_slack_ns=0.005361 power_mw=112.306
@@ -67,7 +68,10 @@ Results
    cells     tile 30,623, top 49,727 (+18.4%, missed), whole 294,711 (+25.9%, missed);
              SLVT tile 11.7%, top 16.1%, whole 12.5%
    scan      16 chains, 29,107 scan flops, pass; the self-test with chain 5 cut fails chain 5 alone
-   routed    no supply pin off VDD and VSS, floorplan checks 8 passed; four-state pass
+   routed    tile utilization 58.3%, no supply pin off VDD and VSS, floorplan checks
+             8 passed; four-state pass
+   top       equiv 6 of 6, rtl 7 of 7, gatesim 18 of 18, LVS 7 of 7, DRC on 228 of
+             1,140 windows, IR drop 0.89% VDD and 0.94% VSS, macro power 85.0 of 112.3 mW
    handoff   24 files of both levels and manifest.tsv, every view read back (PASS);
              every file's commit d100c93
 
