@@ -15,7 +15,7 @@ SIGNOFF ?= signoff
 TOOL_VERSIONS := $(shell $(YOSYS) -V 2>/dev/null; $(OPENROAD) -version 2>/dev/null)
 
 .PHONY: all tile tile-synth tile-floorplan tile-place tile-clock tile-route tile-gds tile-views tile-signoff check-fourstate check-cells \
-  check-floorplan check-routed check-cells-final report-cell-growth cases signoff FORCE
+  check-floorplan check-routed check-cells-final report-cell-growth report-scan-hold report-power-split cases signoff FORCE
 
 all: tile
 
@@ -159,15 +159,34 @@ check-fourstate:
 
 # Placed cells by level and threshold voltage, SLVT share
 check-cells: $(TILE)/place.odb
-	env CELL_DATABASES="$(TILE)/place.odb $(wildcard build/dsv_top/place.odb)" $(OPENROAD_RUN) scripts/cell_report.tcl
+	env CELL_STAGE=placed CELL_DATABASES="$(TILE)/place.odb $(wildcard build/dsv_top/place.odb)" $(OPENROAD_RUN) scripts/cell_report.tcl
 
 # The same on both final databases, the whole design's count among them
 check-cells-final: $(TILE)/final.odb build/dsv_top/hold.odb
-	env CELL_DATABASES="$^" $(OPENROAD_RUN) scripts/cell_report.tcl
+	env CELL_STAGE=final CELL_DATABASES="$^" $(OPENROAD_RUN) scripts/cell_report.tcl
 
 # Where the cells of both final databases come from (a report, no verdict)
 report-cell-growth: $(TILE)/final.odb build/dsv_top/hold.odb
 	env CELL_DATABASES="$^" $(OPENROAD_RUN) scripts/cell_growth.tcl
+
+# Hold of every scan hop at FF before repair, on each level's tree (a report with no verdict)
+# The margins are the clock stages' hold margins.
+SCAN_HOLD_MARGIN_dsv_tile := 15
+SCAN_HOLD_MARGIN_dsv_top := 10
+report-scan-hold: $(TILE)/clock.odb build/dsv_top/clock.odb
+	@for level in dsv_tile dsv_top; do \
+	  echo "run: scan_hold.tcl on build/$$level/cts.odb"; \
+	  env LEVEL=$$level SCAN_DATABASE=build/$$level/cts.odb SCAN_OUT=build/$$level/scan_hold \
+	    $(OPENROAD_RUN) scripts/scan_hold.tcl > build/$$level/scan_hold.log 2>&1 \
+	    || { tail -n 20 build/$$level/scan_hold.log; echo "failed: see build/$$level/scan_hold.log"; exit 1; }; \
+	  margin=$(SCAN_HOLD_MARGIN_dsv_tile); [ $$level = dsv_top ] && margin=$(SCAN_HOLD_MARGIN_dsv_top); \
+	  python3 scripts/scan_hold.py build/$$level/scan_hold --margin $$margin; \
+	done
+
+# Power at the workload by kind of cell, from both sign-off runs' instance tables (a report with no verdict)
+report-power-split: $(TILE)/final.odb build/dsv_top/hold.odb
+	env POWER_LEVELS="$(TILE)/final.odb build/signoff/dsv_tile/power/instances.tsv \
+	  build/dsv_top/hold.odb build/signoff/dsv_top/power/instances.tsv" $(OPENROAD_RUN) scripts/power_split.tcl
 
 # Both levels from RTL to GDS, sign-off and the project's own checks, timed
 signoff:

@@ -167,6 +167,14 @@ passes through a share of the top's flops and then through chain ``j`` of tile
 ``t``, with a lockup latch before the tile. No chain ends on a synchronizer's
 first stage.
 
+Once the clock tree is built, each chain keeps its flops and its ends but
+takes them in the order of a walk down the tree, the flops of one leaf buffer
+together. A shift path between flops of one leaf sees no skew, so its hold
+slack at FF is the flop's clock-to-output delay less the hold time and the
+uncertainty, about 15 ps or more. Between two leaves the skew and the derates
+of the unshared clock path took most hops under the flow's hold margin, and
+each such hop got hold buffers (run scan-hold-1).
+
 Floorplan
 ---------
 

@@ -275,6 +275,17 @@ estimates.
      - pass
      - top 49,727
      - 109,064 die
+   * - :doc:`scan-hold-1`
+     - d100c93
+     - both
+     - clock tree before repair: power by kind of cell, hold of every scan hop at FF, chains reordered along the tree
+     - n/a
+     - n/a
+     - -11.8 tile, -39.9 top (scan hops, FF)
+     - n/a
+     - n/a
+     - hold buffers on scan inputs 1,340 tile, 1,327 top
+     - n/a
    * - :doc:`flat-timing-1`
      - a231afd
      - both

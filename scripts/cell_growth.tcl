@@ -58,6 +58,7 @@ proc chain_of {inst} {
   }
 }
 
+set levels [dict create]
 foreach path $paths {
   if {![file isfile $path]} {
     error "cell_growth: missing database $path"
@@ -67,10 +68,14 @@ foreach path $paths {
   set block [[$db getChip] getBlock]
   set counts [dict create synthesized 0 lockups 0 hold 0 tree 0 repair 0 ports 0]
   set heads {}
+  set blocks [dict create]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set type [$master getType]
     set master_name [$master getName]
+    if {$type eq "BLOCK"} {
+      dict incr blocks $master_name
+    }
     if {$type eq "BLOCK" || $type in {CORE_WELLTAP CORE_SPACER} || [string match ENDCAP* $type] \
         || [regexp {^(TAPCELL|FILLER|DECAP)} $master_name]} {
       continue
@@ -121,5 +126,24 @@ foreach path $paths {
     lappend text "$length: [dict get $lengths $length]"
   }
   puts "  hold chains by length: [join $text {, }]"
+  dict set levels [$block getName] [list $total $scan_buffers $blocks]
   odb::dbDatabase_destroy $db
+}
+
+# Whole design: the top's own cells and those of each hardened block it places
+foreach {name figures} $levels {
+  lassign $figures total scan_buffers blocks
+  set parts {}
+  dict for {master count} $blocks {
+    if {![dict exists $levels $master]} {
+      continue
+    }
+    lassign [dict get $levels $master] block_total block_scan
+    incr total [expr {$count * $block_total}]
+    incr scan_buffers [expr {$count * $block_scan}]
+    lappend parts "$count x $master"
+  }
+  if {[llength $parts]} {
+    puts "cell_growth: whole design ($name with [join $parts {, }]), $total cells, $scan_buffers hold buffers on scan inputs alone"
+  }
 }

@@ -1,4 +1,4 @@
-# Placed cell report
+# Cell report
 
 set slvt_limit 0.32
 set thresholds {L SL R}
@@ -8,6 +8,16 @@ set estimate_band 0.15
 set estimates {dsv_tile 27000 dsv_top 42000}
 set whole_estimate 234000
 set planned_tiles 8
+
+# Name the counts after the databases' stage
+set stage ""
+if {[info exists ::env(CELL_STAGE)]} {
+  set stage $::env(CELL_STAGE)
+}
+if {$stage ni {placed final}} {
+  puts "FAIL cell_report: CELL_STAGE must be placed or final, not \"$stage\""
+  exit 1
+}
 
 set failed 0
 set misses 0
@@ -30,11 +40,11 @@ proc percent {part whole} {
 
 # Compare a count with its estimate
 proc compare_estimate {name count estimate} {
-  global estimate_band
+  global estimate_band stage
   set low [expr {round($estimate * (1 - $estimate_band))}]
   set high [expr {round($estimate * (1 + $estimate_band))}]
-  set detail [format "%d placed cells, plan about %d (%d to %d), %+.1f%%" \
-    $count $estimate $low $high [expr {100.0 * ($count - $estimate) / $estimate}]]
+  set detail [format "%d %s cells, plan about %d (%d to %d), %+.1f%%" \
+    $count $stage $estimate $low $high [expr {100.0 * ($count - $estimate) / $estimate}]]
   result [expr {$count >= $low && $count <= $high ? "PASS" : "MISS"}] $name $detail
 }
 
@@ -137,7 +147,7 @@ if {[dict exists $levels dsv_tile] && [dict exists $levels dsv_top]} {
   }
   set whole [expr {[dict get $top total] + $copies * [dict get $tile total]}]
   set whole_slvt [expr {[dict get $top SL] + $copies * [dict get $tile SL]}]
-  puts "cell_report: whole design [dict get $top total] + $copies x [dict get $tile total] = $whole placed cells, SLVT [percent $whole_slvt $whole]"
+  puts "cell_report: whole design [dict get $top total] + $copies x [dict get $tile total] = $whole $stage cells, SLVT [percent $whole_slvt $whole]"
   compare_estimate "cells whole design" $whole $whole_estimate
 } else {
   result MISS "cells whole design" "not measured, it needs the dsv_tile and dsv_top databases"

@@ -4,6 +4,7 @@ source flow/dsv_tile/setup.tcl
 source flow/common/open.tcl
 source flow/common/report.tcl
 source flow/common/timing.tcl
+source flow/common/scan.tcl
 
 # Open the placed tile at SS and FF
 flow_open place {SS FF}
@@ -14,6 +15,14 @@ set tree_time [flow_elapsed]
 
 # Legalize the tree buffers
 detailed_placement
+
+# Reorder the scan chains along the tree
+set block [ord::get_db_block]
+set scan_order [scan_restitch_by_tree [[$block findBTerm clk] getNet] \
+  [scan_port_chains $scan_inputs $scan_outputs] "" $build_dir/scan_chains_tree.txt]
+
+# Keep the tree before repair for the scan hold report
+flow_write cts
 
 # Read the SDC again, so that the port budgets count from the tree's mean arrival
 set ::clock_tree_built 1
@@ -40,6 +49,7 @@ write_report $build_dir/clock.rpt [join [list \
   "stage         clock" \
   "corners       SS [dict get $kit_corners SS] (setup, hold), FF [dict get $kit_corners FF] (hold), wire parasitics estimated from placement" \
   [format_cells $counts] \
+  "scan order    $scan_order" \
   "before repair" \
   $before \
   "after repair, margins $setup_margin_ps ps setup and $hold_margin_ps ps hold" \

@@ -3,6 +3,7 @@
 source flow/common/open.tcl
 source flow/common/report.tcl
 source flow/common/timing.tcl
+source flow/common/scan.tcl
 source flow/dsv_top/setup.tcl
 set_thread_count $threads
 
@@ -250,6 +251,24 @@ connect_supplies
 # Legalize the tree buffers
 detailed_placement
 
+# Reorder the scan chains along the tree
+# Each chain runs from its scan_in port to the lockup latch at its tile, and
+# a reset synchronizer's first stage stays off a chain's end, as at placement.
+set chains {}
+for {set chain 0} {$chain < [llength $scan_inputs]} {incr chain} {
+  set head [scan_head_net [[$block findBTerm [lindex $scan_inputs $chain]] getNet]]
+  set latch [$block findInst scan_lockup_$chain]
+  if {$latch eq "NULL"} {
+    error "clock: no lockup latch scan_lockup_$chain"
+  }
+  lappend chains [list $head [$latch findITerm D] [scan_net_start $head]]
+}
+set scan_order [scan_restitch_by_tree [[$block findBTerm clk] getNet] $chains {*reset_sync*stage1*} \
+  $build_dir/scan_chains_tree.txt]
+
+# Keep the tree before repair for the scan hold report
+flow_write cts
+
 # Read the SDC again, so that the port budgets count from the tree's mean arrival
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -303,6 +322,7 @@ write_report $build_dir/clock.rpt [join [list \
   "stage         clock" \
   "corners       SS [dict get $kit_corners SS] (setup, hold), FF [dict get $kit_corners FF] (hold), wire parasitics estimated from placement" \
   [format_cells $counts] \
+  "scan order    $scan_order" \
   "SRAM clock pins on the register tree" \
   {*}$hung \
   "macro clock pins before repair, registers' mean in brackets" \
