@@ -2,7 +2,7 @@
 # LVT and SLVT to RVT on the paths from input ports whose hold slack with the
 # tile views is under the margin that flat timing needs; wires unchanged.
 # LVT to SLVT on the paths into the tiles whose setup slack is under the
-# margin that flat timing needs. Then the supply mesh is clipped to the die.
+# margin that flat timing needs.
 #
 # An input port's budget counts from the mean clock arrival of the registers
 # (at_mean_arrival in the SDC). With the tiles as views the mean holds only
@@ -200,67 +200,34 @@ if {[sta::max_slew_violation_count] > $before_slew || [sta::max_capacitance_viol
   error "hold: the swaps put pins over the slew or capacitance limit\n[format_drv]"
 }
 
-# Clip the supply mesh to the die
-# pdngen runs the M9 straps, which are also the supply pins, 9 nm past the
-# die's north and south edges. Straps and pin shapes are cut back to the die,
-# so that the GDS and the abstract keep within the outline.
+# Stop on any supply shape outside the die
+# The power grid stage lays the grid inside the die and checks it. This check
+# covers the stages since then.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
-proc clip_to_die {box die_box} {
-  lassign $die_box x1 y1 x2 y2
-  set clip {{value low high} {expr {$value < $low ? $low : ($value > $high ? $high : $value)}}}
-  return [list [apply $clip [$box xMin] $x1 $x2] [apply $clip [$box yMin] $y1 $y2] \
-    [apply $clip [$box xMax] $x1 $x2] [apply $clip [$box yMax] $y1 $y2]]
-}
 proc outside_die {box die_box} {
   lassign $die_box x1 y1 x2 y2
   return [expr {[$box xMin] < $x1 || [$box yMin] < $y1 || [$box xMax] > $x2 || [$box yMax] > $y2}]
 }
-set clipped_straps 0
-set clipped_pins 0
+set supply_shapes 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
     continue
   }
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {![$box isVia] && [outside_die $box $die_box]} {
-        odb::dbSBox_create $swire [$box getTechLayer] {*}[clip_to_die $box $die_box] \
-          [$box getWireShapeType] [$box getDirection]
-        odb::dbSBox_destroy $box
-        incr clipped_straps
-      }
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        if {[outside_die $box $die_box]} {
-          odb::dbBox_create $bpin [$box getTechLayer] {*}[clip_to_die $box $die_box]
-          odb::dbBox_destroy $box
-          incr clipped_pins
-        }
-      }
-    }
-  }
-}
-
-# Stop on any supply shape still outside the die
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} {
-    continue
-  }
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
+      incr supply_shapes
       if {[outside_die $box $die_box]} {
-        error "hold: [$net getName] keeps a shape outside the die on [[$box getTechLayer] getName]"
+        error [format "hold: %s keeps a shape outside the die at (%.3f, %.3f; %.3f, %.3f) um" [$net getName] \
+          [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
       }
     }
   }
   foreach bterm [$net getBTerms] {
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
+        incr supply_shapes
         if {[outside_die $box $die_box]} {
           error "hold: pin [$bterm getName] keeps a shape outside the die"
         }
@@ -268,7 +235,10 @@ foreach net [$block getNets] {
     }
   }
 }
-puts "hold: $clipped_straps supply straps and $clipped_pins pin shapes clipped to the die"
+if {$supply_shapes == 0} {
+  error "hold: no supply shapes to check"
+}
+puts "hold: $supply_shapes supply shapes, none outside the die"
 
 # Write the swapped top
 flow_write hold
@@ -321,7 +291,7 @@ write_report $build_dir/hold.rpt [join [list \
   {*}[expr {[llength $slow_tile_after] ? $slow_tile_after : [list "  none"]}] \
   "cells to SLVT" \
   {*}[expr {[dict size $slvt_swapped] ? [lmap {name change} $slvt_swapped {format "  %s %s" $name $change}] : [list "  none"]}] \
-  "supply mesh   $clipped_straps straps and $clipped_pins pin shapes clipped to the die" \
+  "supply mesh   $supply_shapes shapes, none outside the die" \
   [format_setup 10] \
   [format "wall time     %.0f s" [flow_elapsed]]] \n]
 report_checks -path_delay min -corner ff -from [all_inputs] -group_path_count 5 -fields {slew cap fanout} -digits 1 \

@@ -26,7 +26,10 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offs
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 5.4
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 3.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 3.0
+# Lay the M9 straps to the die edge. By default pdngen runs vertical straps half
+# a rail width (9 nm) past the core, which is the die here, and it never trims
+# the straps of a pin layer back to their last via.
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 3.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -57,6 +60,36 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 
+# Stop on any supply shape outside the die
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set supply_shapes 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  set boxes {}
+  foreach swire [$net getSWires] {
+    lappend boxes {*}[$swire getWires]
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      lappend boxes {*}[$bpin getBoxes]
+    }
+  }
+  foreach box $boxes {
+    incr supply_shapes
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+      error [format "pdn: %s has a shape outside the die at (%.3f, %.3f; %.3f, %.3f) um" [$net getName] \
+        [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+    }
+  }
+}
+if {$supply_shapes == 0} {
+  error "pdn: no supply shapes to check"
+}
+puts "pdn: $supply_shapes supply shapes, none outside the die"
+
 # Check the grid
 check_power_grid -net VDD
 check_power_grid -net VSS
@@ -65,8 +98,6 @@ check_power_grid -net VSS
 # Each rail has a bump every 50 um in both directions, and the VSS array is
 # offset from the VDD array by half a pitch on both axes. A bump feeds its rail
 # along every M9 strap of that rail under its 16 um pad, at four points a strap.
-set block [ord::get_db_block]
-set die [$block getDieArea]
 set die_width [microns [$die xMax]]
 set die_height [microns [$die yMax]]
 set bump_pitch 50.0

@@ -108,7 +108,7 @@ with another value, a check target included, rebuilds every stage below it.
 |---|---|
 | `make tile`, `make top` | each level from RTL to GDS and its views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) |
 | `make tile-place`, `make top-place` | each level through placement |
-| `make top-eco`, `make top-vt`, `make top-fix`, `make top-hold` | the routed top's repair, threshold-voltage, slew fix and hold stages, all in the chain to GDS; the repair and slew fix stages route only the changed nets again, and the hold stage also keeps setup margin on the paths into the tiles and clips the supply mesh to the die (`hold.odb` is the top's final database) |
+| `make top-eco`, `make top-vt`, `make top-fix`, `make top-hold` | the routed top's repair, threshold-voltage, slew fix and hold stages, all in the chain to GDS; the repair and slew fix stages route only the changed nets again, and the hold stage also keeps setup margin on the paths into the tiles and checks that no supply shape lies outside the die (`hold.odb` is the top's final database) |
 | `make tile-signoff`, `make top-signoff` | `signoff run` on one level |
 | `make check-floorplan`, `make check-routed` | floorplan, utilization and scan targets of the placed and the routed tile |
 | `make check-cells`, `make check-cells-final` | cells by level and threshold voltage, SLVT share and the whole design, on the placed and on the final databases |
