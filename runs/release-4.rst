@@ -125,3 +125,147 @@ without the order of their lines and without the ``*DATE`` line.
 The build folder on record keeps its top from :doc:`top-closure-7`. This
 run shows that ``make signoff`` from the committed files gives the same
 cells, wires, parasitics, GDS and views.
+
+Hand-off manifest
+-----------------
+
+The table gives the manifest of the release 1.0 hand-off. It was copied from
+``build/handoff/manifest.tsv`` in the build folder of run release-4 (commit
+d100c93), without its note column. File names are relative to
+``build/handoff/`` and the databases to the build folder. The tile's files
+were written from ``build/dsv_tile/final.odb`` (sha256
+48099e88fb723e0618980a531dbc8de060cd69a9e752c2830fcdb5b6df5b3575) and the
+top's from ``build/dsv_top/hold.odb`` (sha256
+75068b85e6ce520115141301b2c355af00d40ef415d7b5df26f546bbecae1d15). Compare the
+SPEFs and the top's SDCs with these values as described in
+`Same results as the build folder on record`_.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 36 16 14
+
+   * - File
+     - Bytes
+     - sha256
+     - Source database
+     - Commit
+   * - ``dsv_tile/dsv_tile.gds``
+     - 38585594
+     - ``903b0d9e72ad66cc87d16f2c7a6b4261754d917d167a0edffa81e4b584b47627``
+     - ``build/dsv_tile/final.odb``
+     - ``d100c93608a2a24d6f73eb43914f260619426a30``
+   * - ``dsv_tile/dsv_tile.lef``
+     - 38108
+     - ``b420404b5aa72011ee4c32122365de814e2732226d1bc925e8714b0869443802``
+     - ``build/dsv_tile/final.odb``
+     - ``d100c93608a2a24d6f73eb43914f260619426a30``
+   * - ``dsv_tile/dsv_tile_ss.lib``
+     - 143511
+     - ``4b3b7377e7c4e5adc44dede4cc6fdf5b5cb196e6ac744921b748224547375ab4``
+     - ``build/dsv_tile/final.odb``
+     - ``d100c93608a2a24d6f73eb43914f260619426a30``
+   * - ``dsv_tile/dsv_tile_tt.lib``
+     - 143025
+     - ``14af72d9b6d6d08109265abff0f29a226c97a988b43ba32b4b1b09e24fa1d1f6``
+     - ``build/dsv_tile/final.odb``
+     - ``d100c93608a2a24d6f73eb43914f260619426a30``
+   * - ``dsv_tile/dsv_tile_ff.lib``
+     - 142840
+     - ``04a8ba038ba13c3029cd6fabad2771d6d4d4f18f465a0a56b1635a98009e54a0``
+     - ``build/dsv_tile/final.odb``
+     - ``d100c93608a2a24d6f73eb43914f260619426a30``
+   * - ``dsv_tile/dsv_tile.v``
+     - 7291576
+     - ``915f2858749c750fb5f629e1506247b9569fbfc77142dfa5f9afb6c4d9ea6540``
+     - ``build/dsv_tile/final.odb``
+     - ``d100c93608a2a24d6f73eb43914f260619426a30``
+   * - ``dsv_tile/dsv_tile_ss.spef``
+     - 39538025
+     - ``825395c243a2290c49fab634169448cb9d2002f5e2a0b35b55abb798372c2c7b``
+     - ``build/dsv_tile/final.odb``
+     - ``d100c93608a2a24d6f73eb43914f260619426a30``
+   * - ``dsv_tile/dsv_tile_tt.spef``
+     - 39538025
+     - ``9f2b06afe54c4f51f234c0baf8245b58d74edb71baf9fd04fe490b87b250c927``
+     - ``build/dsv_tile/final.odb``
+     - ``d100c93608a2a24d6f73eb43914f260619426a30``
+   * - ``dsv_tile/dsv_tile_ff.spef``
+     - 39538025
+     - ``0770c1488d2b76124e591fd61423e5964d73a02282487b4d67c11f58126f1a84``
+     - ``build/dsv_tile/final.odb``
+     - ``d100c93608a2a24d6f73eb43914f260619426a30``
+   * - ``dsv_tile/dsv_tile_func.sdc``
+     - 117836
+     - ``1a009ddef95510633ab2894271ac403958b707e173a4b2f9d2b29967ef809471``
+     - ``build/dsv_tile/final.odb``
+     - ``d100c93608a2a24d6f73eb43914f260619426a30``
+   * - ``dsv_tile/dsv_tile_capture.sdc``
+     - 118067
+     - ``edba48cccea8fb6a17d95da232a675e459275a15fb950aac96c0ab52027a7a8a``
+     - ``build/dsv_tile/final.odb``
+     - ``d100c93608a2a24d6f73eb43914f260619426a30``
+   * - ``dsv_tile/dsv_tile_shift.sdc``
+     - 113487
+     - ``acd9975e833c9b27b64ccdc8b10ba18383cb5d1c761f168d073307a74fa94936``
+     - ``build/dsv_tile/final.odb``
+     - ``d100c93608a2a24d6f73eb43914f260619426a30``
+   * - ``dsv_top/dsv_top.gds``
+     - 203505130
+     - ``23741b353222796a69d940d6722b693f3e161a4d9303e665064cf90da4b51b5c``
+     - ``build/dsv_top/hold.odb``
+     - ``d100c93608a2a24d6f73eb43914f260619426a30``
+   * - ``dsv_top/dsv_top.lef``
+     - 205923
+     - ``b7d8197dea17f5ec8d643556ab5c0dff7aa5c754f03743250bb67ef02b79d2f4``
+     - ``build/dsv_top/hold.odb``
+     - ``d100c93608a2a24d6f73eb43914f260619426a30``
+   * - ``dsv_top/dsv_top_ss.lib``
+     - 619552
+     - ``75b4249ad4e43e30086c746d63e7a3c17e2185b0b27e9ab0df7c75f0c64c0b61``
+     - ``build/dsv_top/hold.odb``
+     - ``d100c93608a2a24d6f73eb43914f260619426a30``
+   * - ``dsv_top/dsv_top_tt.lib``
+     - 618910
+     - ``0731d08019b2232b07c67e6f91879fab9009c64df0ea083f10988f5cfdc55735``
+     - ``build/dsv_top/hold.odb``
+     - ``d100c93608a2a24d6f73eb43914f260619426a30``
+   * - ``dsv_top/dsv_top_ff.lib``
+     - 618396
+     - ``a26726bb0a034efa60c6ea09f05e2f66bf7a4c5d64c3d6991d4990fa29139a16``
+     - ``build/dsv_top/hold.odb``
+     - ``d100c93608a2a24d6f73eb43914f260619426a30``
+   * - ``dsv_top/dsv_top.v``
+     - 49302760
+     - ``e8c33a9ca3e4f733227ee599952a92b025e6cab70798bb08718390ca27610354``
+     - ``build/dsv_top/hold.odb``
+     - ``d100c93608a2a24d6f73eb43914f260619426a30``
+   * - ``dsv_top/dsv_top_ss.spef``
+     - 123704374
+     - ``53d50040aace2a6785659bfb741e92ba79aef55c70d3cda071040c636e03be0a``
+     - ``build/dsv_top/hold.odb``
+     - ``d100c93608a2a24d6f73eb43914f260619426a30``
+   * - ``dsv_top/dsv_top_tt.spef``
+     - 123704374
+     - ``5c1ab2efe68888a16ca0267ec0efc28ed63a0b7ea3cae7e7cbd50e943cd9f54e``
+     - ``build/dsv_top/hold.odb``
+     - ``d100c93608a2a24d6f73eb43914f260619426a30``
+   * - ``dsv_top/dsv_top_ff.spef``
+     - 123704374
+     - ``a5b500cf01bb3b8187aba891e42a3bc762f6e983e6674839ad587ea023efbaf4``
+     - ``build/dsv_top/hold.odb``
+     - ``d100c93608a2a24d6f73eb43914f260619426a30``
+   * - ``dsv_top/dsv_top_func.sdc``
+     - 327427
+     - ``d52dc64a41c6e274bfca9cfbb3ce6d94a02411823aa6b3efa8bfc491ced8a610``
+     - ``build/dsv_top/hold.odb``
+     - ``d100c93608a2a24d6f73eb43914f260619426a30``
+   * - ``dsv_top/dsv_top_capture.sdc``
+     - 327465
+     - ``1dac412a2af722f243edf575a033a1c243a549f0d6108b7b1085702f404bbccb``
+     - ``build/dsv_top/hold.odb``
+     - ``d100c93608a2a24d6f73eb43914f260619426a30``
+   * - ``dsv_top/dsv_top_shift.sdc``
+     - 325977
+     - ``73a48db3c73fcec115067975a2337771765de61071e6d8e63004992fc74900c6``
+     - ``build/dsv_top/hold.odb``
+     - ``d100c93608a2a24d6f73eb43914f260619426a30``

@@ -60,3 +60,12 @@ name = "fakeram_256x128"
 
 [[macro]]
 name = "fakeram_256x64"
+
+# release 1.1: below release 1.0 (run release-4) in power and final cells
+[[goal]]
+figure = "power_mw"
+max = 5.848
+
+[[goal]]
+figure = "placed_cells"
+max = 30622

@@ -129,3 +129,12 @@ reason = "the flow replaces every flop by a scan flop and stitches the chains af
 [[rebuilt]]
 committed = "signoff/dsv_top.bumps.toml"
 built = "build/dsv_top/bumps.toml"
+
+# release 1.1: below release 1.0 (run release-4) in power and final cells
+[[goal]]
+figure = "power_mw"
+max = 112.305
+
+[[goal]]
+figure = "placed_cells"
+max = 49726
