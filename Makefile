@@ -15,7 +15,7 @@ SIGNOFF ?= signoff
 TOOL_VERSIONS := $(shell $(YOSYS) -V 2>/dev/null; $(OPENROAD) -version 2>/dev/null)
 
 .PHONY: all tile tile-synth tile-floorplan tile-place tile-clock tile-route tile-gds tile-views tile-signoff check-fourstate check-cells \
-  check-floorplan check-routed check-cells-final report-cell-growth report-scan-hold report-power-split cases signoff FORCE
+  check-floorplan check-routed check-cells-final report-cell-growth report-scan-hold report-power-split report-view-timing cases signoff FORCE
 
 all: tile
 
@@ -187,6 +187,10 @@ report-scan-hold: $(TILE)/clock.odb build/dsv_top/clock.odb
 report-power-split: $(TILE)/final.odb build/dsv_top/hold.odb
 	env POWER_LEVELS="$(TILE)/final.odb build/signoff/dsv_tile/power/instances.tsv \
 	  build/dsv_top/hold.odb build/signoff/dsv_top/power/instances.tsv" $(OPENROAD_RUN) scripts/power_split.tcl
+
+# Tile views against flat timing at every tile port, and flat against the tile alone at its scan inputs (a report with no verdict)
+report-view-timing: tile-views top-views
+	VIEW_BUILD=build VIEW_OUT=build/checks/view_timing python3 scripts/view_timing.py
 
 # Both levels from RTL to GDS, sign-off and the project's own checks, timed
 signoff:

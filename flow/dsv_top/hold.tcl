@@ -137,12 +137,12 @@ while {$rounds < $max_rounds} {
 }
 
 # Setup margin on the paths into the tiles
-# Timed flat, a path into a tile can keep up to 25 ps less setup slack than
-# with the tile's views: the reset into tile 6 had +20.3 ps with the views and
-# -4.9 ps flat before this step (run top-closure-7). Every LVT cell on a path
-# into a tile input under the margin goes to its SLVT twin, whose outline and
-# pins are the same.
-set tile_setup_margin_ps 35.0
+# The tile's views read setup at SS up to 46.9 ps better than flat timing on
+# a tile input, since their checks take no input slew and no derate (run
+# view-timing-1, every input of every tile). Every LVT cell on a path into a
+# tile input under the margin goes to its SLVT twin, whose outline and pins
+# are the same.
+set tile_setup_margin_ps 50.0
 set tile_inputs [get_pins -of_objects [get_cells -filter "ref_name == dsv_tile" *] -filter "direction == input"]
 set slvt_swapped {}
 set slow_tile_paths {}
