@@ -23,7 +23,8 @@ Hand-off files
 
 ``make handoff`` writes one folder for each level, ``build/handoff/dsv_top/``
 and ``build/handoff/dsv_tile/``, and a manifest of both. It then reads every
-view back in OpenROAD and KLayout. The top's views come from
+view back in OpenROAD and KLayout, and times every SDC in a session that
+holds its corner alone. The top's views come from
 ``build/dsv_top/hold.odb``, the database after the hold stage, and the tile's
 from ``build/dsv_tile/final.odb``. In the table, ``LEVEL`` stands for
 ``dsv_top`` or ``dsv_tile``.
@@ -55,17 +56,55 @@ from ``build/dsv_tile/final.odb``. In the table, ``LEVEL`` stands for
    * - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
      - Parasitics extracted from the routed wires. The kit has one RC set,
        so the three files carry the same parasitics.
-   * - ``LEVEL_func.sdc``, ``LEVEL_capture.sdc``, ``LEVEL_shift.sdc``
-     - The level's constraints in each mode, with the clock, the case values
-       of the test inputs, the port budgets, drivers and loads, and the
-       derates.
+   * - ``LEVEL_MODE_CORNER.sdc``, nine for each level (for example
+       ``dsv_top_func_ss.sdc``)
+     - The level's constraints in one mode (``func``, ``capture`` or
+       ``shift``) at one corner (``ss``, ``tt`` or ``ff``), with the clock,
+       the case values of the test inputs, the port budgets, drivers and
+       loads, and the derates, each derate once. See `Constraints by
+       corner`_.
    * - ``build/handoff/manifest.tsv``
      - For every file, its sha256, the database it was written from and the
-       commit.
+       commit. For every SDC, also the reference pin of its port budgets and
+       its distance from the corner's mean clock arrival, and for a ``shift``
+       file where ``scan_en`` is held.
 
 The SRAM masters ``fakeram7_256x256``, ``fakeram_256x128`` and
 ``fakeram_256x64`` are not in the hand-off. Take their LEF and their
 typical Liberty from the kit's ASAP7 platform, as the flow does.
+
+Constraints by corner
+~~~~~~~~~~~~~~~~~~~~~
+
+Every port budget counts from the mean clock arrival at the level's
+registers, which differs between corners. Each SDC is therefore written in a
+session that reads its own corner's Liberty and SPEF alone, as sign-off times
+every mode and corner, and its budgets count from the register clock pin
+nearest that corner's mean (the ``-reference_pin``). The three files of a
+mode differ only in that pin. Time each corner with its own file.
+
+On the databases of run release-4 every file takes the same register as
+sign-off in its mode and corner, at most 0.17 ps from the mean, and the
+manifest names each one. Read back with the kit's Liberty, each file gives
+the setup and hold WNS of sign-off in its mode and corner within 0.1 ps.
+
+The ``shift`` files hold ``scan_en`` at 1 on the SE pins of the scan flops
+instead of on the port. They cut its paths to the SE pins of the clock gates
+and, at the top, through the tiles' ``scan_en`` pins. A constant 1 on the SE
+pin of the kit's clock gate (``ICGx1``) makes the condition of its falling
+arc true, and OpenSTA then disables the gate's unconditional arc, which is
+its only rising one. Every register behind a gate would then lose its clock,
+and the mean would come from the ungated registers alone (220 of the tile's
+2,834 on the same databases). The tiles' pins get no constant, because in
+flat timing it would reach the tiles' own gates. Timed flat, every register
+therefore keeps its clock, and the tiles' scan flops check their functional
+input in shift as well as their scan input, which is pessimistic. The gates
+are open in shift either way, and you must still hold ``scan_en`` at 1 while
+you shift (see `Scan`_).
+
+``make handoff`` stops if ``scan_en`` reaches any cell other than buffers,
+scan flops, clock gates and tiles. Its read-back fails if a register clock
+pin gets no rising clock edge or if ``scan_en`` starts a timed path.
 
 Rebuilding the files
 ~~~~~~~~~~~~~~~~~~~~
@@ -84,11 +123,25 @@ another value rebuilds every stage below the target.
 
 The clean build of run release-4 gave every DEF, GDS, view and hand-off
 file of the build on record byte for byte, with two exceptions. The SPEFs
-differ in their ``*DATE`` line. The top's three SDCs hold the same lines,
-but the SRAM derates come in another order, which ``write_sdc`` takes from
-the order of the loaded library cells. When you compare a rebuild with the
-manifest, compare the SPEFs without the date line and the top's SDCs
-without the order of their lines.
+differ in their ``*DATE`` line. The top's three SDCs hold the same lines in
+another order, because release 1.0 writes each SRAM derate three times, once
+for each corner's copy of the SRAM libraries, in the order of the loaded
+cells, and that order changes between sessions.
+
+Builds after release 1.0 write nine SDCs for each level with each derate
+once, sorted by cell. Two hand-off runs on the databases of run release-4
+gave the same 18 SDCs byte for byte, and they took 8 min 17 s and 8 min
+42 s with ``HANDOFF_JOBS=2`` while a build ran beside them. When you compare
+two such builds, compare the SDCs byte for byte and the SPEFs without their
+date line. When one side is release
+1.0 (*Release build 4: release 1.0*, section Hand-off manifest), compare
+each SDC with the release's SDC of its mode after removing the
+``-reference_pin`` options. The tile's ``func`` and ``capture`` files are
+then the same, and the top's differ only by the 12 repeated derate lines of
+release 1.0. The ``shift`` files also differ where ``scan_en`` is held.
+Release 1.0 holds the port, and these files hold the SE pin of every scan
+flop (2,834 in the tile and 6,435 in the top) and add the false paths of
+`Constraints by corner`_.
 
 Outline, pins and layers
 ------------------------
@@ -200,8 +253,9 @@ Port budgets
 
 Every port budget counts from the mean clock arrival at the level's registers,
 at each corner, not from the edge at ``clk``. In the SDCs that OpenROAD writes
-this appears as a ``-reference_pin`` on the register clock pin nearest the mean
-at every corner. An input budget therefore lets the data reach the port up to
+this appears as a ``-reference_pin`` on the register clock pin nearest that
+corner's mean, with one SDC for each corner (see `Constraints by corner`_).
+An input budget therefore lets the data reach the port up to
 that time after the mean arrival of the edge at the block's registers, and an
 output budget leaves that time outside before the next such edge. Every minimum
 delay is 0, so hold inside the block is met when an input changes no earlier
@@ -346,9 +400,52 @@ You can time ``dsv_top`` as one cell with its timing model at each corner,
 or flat. For flat timing, read the top's netlist and SPEF, the tile's
 netlist, the tile's SPEF once for each instance (``g_tile[t].u_tile``), the
 kit's LVT, SLVT and RVT cell libraries, the SRAMs' typical Liberty and the
-SDC of the mode. ``make check-flat-timing`` does this at SS and FF in every
-mode and also checks the skew between registers that share a path against
-100 ps.
+mode's SDC of that corner. ``make check-flat-timing`` does this at SS and FF
+in every mode and also checks the skew between registers that share a path
+against 100 ps.
+
+If you time the top with the tile's Liberty instead of flat, keep the
+margins below on the paths through the tile's ports. The views read those
+paths too well, because each of their checks is one value taken at zero
+slew on the input and on ``clk``, without the 5% derates, and their
+clock-to-output arcs carry the late delay alone. The margins are the worst
+errors against flat timing over every port of the eight tiles in every mode,
+rounded up to 5 ps (run view-timing-1). ``make report-view-timing`` measures
+them again on a build.
+
+.. list-table:: Margins with the tile's views (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Setup at SS
+     - Hold at SS
+     - Hold at FF
+   * - ``col_*``
+     - 50
+     - 35
+     - 20
+   * - ``cfg_*``
+     - 45
+     - 35
+     - 20
+   * - ``rst``
+     - 40
+     - 25
+     - 15
+   * - ``scan_in``
+     - 20
+     - 35
+     - 20
+   * - ``flag_*``
+     - 25
+     - 15
+     - 10
+   * - ``scan_out``
+     - 40
+     - 15
+     - 10
+
+``scan_en`` is held constant in every mode and carries no timed path.
 
 Reset
 -----

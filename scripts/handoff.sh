@@ -62,7 +62,9 @@ level_files() {
     echo "${level}_$corner.spef"
   done
   for mode in $modes; do
-    echo "${level}_$mode.sdc"
+    for corner in $corners; do
+      echo "${level}_${mode}_$corner.sdc"
+    done
   done
 }
 
@@ -157,22 +159,73 @@ if [[ $readback_only == 0 ]]; then
     echo "handoff: copied the views of $level from $build/$level/views"
   done
 
-  # Write one SDC a mode from the database, the top's first since they take longest
-  # The func session also compares the netlist and abstract with the database.
+  # Write one SDC a mode and corner from the database, the top's first since they take longest
+  # Each session reads one corner, so that the port budgets count from that
+  # corner's own reference register. The func session at SS also compares the
+  # netlist and abstract with the database.
   for level in dsv_top dsv_tile; do
     for mode in $modes; do
-      compare=""
-      [[ $mode != func ]] || compare=$log_dir/${level}_compare
-      start_session "sdc_${level}_$mode" env HANDOFF_LEVEL="$level" HANDOFF_MODE="$mode" HANDOFF_BUILD="$build" \
-        HANDOFF_DATABASE="${database[$level]}" HANDOFF_SDC="$out/$level/${level}_$mode.sdc" HANDOFF_COMPARE="$compare" \
-        openroad -no_init -no_splash -threads 1 -exit scripts/handoff_sdc.tcl
+      for corner in $corners; do
+        compare=""
+        [[ $mode != func || $corner != ss ]] || compare=$log_dir/${level}_compare
+        start_session "sdc_${level}_${mode}_$corner" env HANDOFF_LEVEL="$level" HANDOFF_MODE="$mode" \
+          HANDOFF_CORNER="$corner" HANDOFF_BUILD="$build" HANDOFF_DATABASE="${database[$level]}" \
+          HANDOFF_SDC="$out/$level/${level}_${mode}_$corner.sdc" HANDOFF_COMPARE="$compare" \
+          openroad -no_init -no_splash -threads 1 -exit scripts/handoff_sdc.tcl
+      done
     done
   done
   wait
+
+  # Check each SDC and its reference register
+  # The session's log gives the register with its distance from the mean, for the manifest.
+  declare -A reference shift_note
   for level in dsv_top dsv_tile; do
     for mode in $modes; do
-      check_session "sdc_${level}_$mode" '^handoff_sdc: .* done in'
-      [[ -s $out/$level/${level}_$mode.sdc ]] || problems+=("sdc_${level}_$mode: no $out/$level/${level}_$mode.sdc")
+      for corner in $corners; do
+        name=${level}_${mode}_$corner
+        check_session "sdc_$name" '^handoff_sdc: .* done in'
+        if [[ ! -s $out/$level/$name.sdc ]]; then
+          problems+=("sdc_$name: no $out/$level/$name.sdc")
+          continue
+        fi
+        pins=$(grep -o -- '-reference_pin \[get_pins {[^}]*}\]' "$out/$level/$name.sdc" | \
+          sed 's/^-reference_pin \[get_pins {//; s/}\]$//' | sort -u)
+        line=$(sed -n 's/^handoff_sdc: .*: budgets count from \(.*\)$/\1/p' "$log_dir/sdc_$name.log")
+        if [[ -z $pins || $pins == *$'\n'* ]]; then
+          problems+=("sdc_$name: $name.sdc has no single reference pin")
+        elif [[ $line != "$pins, "*" ps from the mean clock arrival of "*" ps" ]]; then
+          problems+=("sdc_$name: the log does not give the reference pin $pins with its distance from the mean")
+        else
+          reference[$name]=$line
+          echo "handoff: $name.sdc counts its budgets from $line"
+        fi
+
+        # Check that a shift file holds scan_en at the scan flops, not at the port
+        [[ $mode == shift ]] || continue
+        held=$(sed -n 's/^handoff_sdc: .*: scan_en held at 1 on \([0-9]*\) scan flops, its paths to \([0-9]*\) clock gates and \([0-9]*\) tiles cut$/\1 \2 \3/p' \
+          "$log_dir/sdc_$name.log")
+        if [[ ! $held =~ ^[0-9]+\ [0-9]+\ [0-9]+$ ]]; then
+          problems+=("sdc_$name: the log does not say where scan_en is held")
+          continue
+        fi
+        read -r flops gates tiles <<< "$held"
+        pin_constants=$(grep -c '^set_case_analysis 1 \[get_pins {[^}]*/SE}\]$' "$out/$level/$name.sdc" || true)
+        cuts=$(grep -c -x -F -- '    -from [get_ports {scan_en}]\' "$out/$level/$name.sdc" || true)
+        if grep -q '^set_case_analysis .*\[get_ports {scan_en}\]' "$out/$level/$name.sdc"; then
+          problems+=("sdc_$name: $name.sdc holds the port scan_en by case analysis")
+        elif ((pin_constants != flops)); then
+          problems+=("sdc_$name: $name.sdc holds $pin_constants SE pins at 1, the log $flops scan flops")
+        elif ((cuts != (tiles > 0 ? 2 : 1))); then
+          problems+=("sdc_$name: $name.sdc has $cuts false paths from scan_en")
+        else
+          cut="the SE pins of the $gates clock gates"
+          ((gates != 1)) || cut="the SE pin of the clock gate"
+          ((tiles == 0)) || cut="$cut and through the scan_en pins of the $tiles tiles"
+          shift_note[$name]="scan_en held at 1 on the SE pins of the $flops scan flops, its paths to $cut cut"
+          echo "handoff: $name.sdc holds scan_en at 1 on $flops scan flops and cuts its paths to $cut"
+        fi
+      done
     done
   done
   if ((${#problems[@]})); then
@@ -215,10 +268,12 @@ if [[ $readback_only == 0 ]]; then
               note="extract_parasitics with the kit's rcx_patterns.rules in the $corner session; differs from ${level}_ss.spef beyond its *DATE line"
             fi ;;
           *.sdc)
-            mode=${file%.sdc}
+            name=${file%.sdc}
+            corner=${name##*_}
+            mode=${name%_*}
             mode=${mode##*_}
-            pins=$(grep -o -- '-reference_pin \[get_pins {[^}]*}\]' "$path" | sed 's/^-reference_pin \[get_pins {//; s/}\]$//' | sort -u | paste -sd' ')
-            note="write_sdc of constraints/$level.sdc read on the database with SIGNOFF_MODE=$mode and the clock propagated, after the ss, tt and ff SPEFs; times in ps, loads in fF; port budgets from the register clock pin nearest the mean clock arrival at all three corners (${pins:-none})" ;;
+            note="write_sdc of constraints/$level.sdc read on the database with SIGNOFF_MODE=$mode and the clock propagated, with the $corner Liberty and SPEF alone, each derate written once and sorted by its cells; times in ps, loads in fF; port budgets from the register clock pin nearest the $corner mean clock arrival (${reference[$name]})"
+            [[ $mode != shift ]] || note="$note; ${shift_note[$name]}" ;;
         esac
         printf '%s\t%s\t%s\t%s\t%s\t%s\t%s\n' "$level/$file" "$(stat -c %s "$path")" "$(sha256sum "$path" | cut -d' ' -f1)" \
           "${database[$level]}" "$database_sha" "$commit" "$note"
@@ -261,11 +316,16 @@ done
 echo "handoff: checked ${#listed[@]} manifest rows"
 
 # Start the read-back sessions, the top's timing first
+# Every mode and corner is timed in a session of its own, with that corner's
+# Liberty, SPEF and SDC alone.
 for level in dsv_top dsv_tile; do
   [[ " $levels " == *" $level "* ]] || continue
   for mode in $modes; do
-    start_session "readback_${level}_$mode" env HANDOFF_LEVEL="$level" HANDOFF_TASK=timing HANDOFF_MODE="$mode" \
-      HANDOFF_OUT="$out" openroad -no_init -no_splash -threads 1 -exit scripts/handoff_readback.tcl
+    for corner in $corners; do
+      start_session "readback_${level}_${mode}_$corner" env HANDOFF_LEVEL="$level" HANDOFF_TASK=timing \
+        HANDOFF_MODE="$mode" HANDOFF_CORNER="$corner" HANDOFF_OUT="$out" \
+        openroad -no_init -no_splash -threads 1 -exit scripts/handoff_readback.tcl
+    done
   done
 done
 for level in $levels; do
@@ -276,12 +336,20 @@ for level in $levels; do
 done
 wait
 
-# Check every session and that each file was read
+# Check every session, that each file was read and each SDC timed
 for session in "${sessions[@]}"; do
   case $session in
     *_gds) check_session "$session" '^handoff_gds: checked ' ;;
     *) check_session "$session" '^readback: done in' ;;
   esac
+done
+for level in $levels; do
+  for mode in $modes; do
+    for corner in $corners; do
+      grep -q "^readback: timing $level $mode $corner: setup " "$log_dir/readback_${level}_${mode}_$corner.log" 2>/dev/null || \
+        problems+=("readback_${level}_${mode}_$corner: no timing of ${level}_${mode}_$corner.sdc")
+    done
+  done
 done
 read_files=$(cat "$log_dir"/readback_*.log 2>/dev/null | sed -n -E 's/^(readback|handoff_gds): read (\S+)$/\2/p' | sort -u)
 for level in $levels; do
@@ -295,18 +363,25 @@ summary=$out/readback.txt
 {
   echo "Read-back of the hand-off in $out, levels $levels"
   echo
-  printf '%-28s %6s %6s\n' session status time
+  printf '%-30s %6s %6s\n' session status time
   for session in "${sessions[@]}"; do
     if [[ -s $log_dir/$session.status ]]; then
       read -r status seconds < "$log_dir/$session.status"
     else
       status=- seconds=-
     fi
-    printf '%-28s %6s %5ss\n' "$session" "$status" "$seconds"
+    printf '%-30s %6s %5ss\n' "$session" "$status" "$seconds"
   done
   echo
   echo "Timing as read back (reported, not judged here)"
-  grep -h '^readback: timing ' "$log_dir"/readback_*.log 2>/dev/null | sed 's/^readback: timing /  /' || true
+  for session in "${sessions[@]}"; do
+    grep -h '^readback: timing ' "$log_dir/$session.log" 2>/dev/null | sed 's/^readback: timing /  /' || true
+  done
+  echo
+  echo "Register clock pins as read back"
+  for session in "${sessions[@]}"; do
+    grep -h '^readback: clock ' "$log_dir/$session.log" 2>/dev/null | sed 's/^readback: clock /  /' || true
+  done
   echo
   echo "Abstracts and layouts"
   grep -h -E '^readback: (macro|cell) |^handoff_gds: .* extends over' "$log_dir"/readback_*.log 2>/dev/null | \

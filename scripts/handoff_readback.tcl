@@ -87,18 +87,22 @@ if {$level eq "dsv_top"} {
   read_view read_lef $tile_dir/dsv_tile.lef
 }
 
-# Read every corner's Liberty
-define_corners {*}$corners
-foreach corner $corners {
-  foreach library [kit_liberty [string toupper $corner]] {
-    read_liberty -corner $corner $library
+# Take the corner after the top's setup, whose loops use the same name
+set corner $::env(HANDOFF_CORNER)
+if {$corner ni $corners} {
+  error "unknown corner $corner"
+}
+
+# Read the corner's Liberty alone
+# A session holds one corner, as an integrator times each mode and corner.
+foreach library [kit_liberty [string toupper $corner]] {
+  read_liberty $library
+}
+if {$level eq "dsv_top"} {
+  foreach library $sram_liberty {
+    read_liberty $library
   }
-  if {$level eq "dsv_top"} {
-    foreach library $sram_liberty {
-      read_liberty -corner $corner $library
-    }
-    read_view read_liberty $tile_dir/dsv_tile_$corner.lib -corner $corner
-  }
+  read_view read_liberty $tile_dir/dsv_tile_$corner.lib
 }
 
 # Link the netlist
@@ -131,62 +135,78 @@ if {$level eq "dsv_top" && $macros != 14} {
   error "found $macros tiles and SRAMs in the top, not 14"
 }
 
-# Read each corner's parasitics and check the annotation
+# Read the corner's parasitics and check the annotation
 # A driver whose output has no net (the tree's dummy loads), or whose net
 # reaches no other pin or port, carries no wire.
-foreach corner $corners {
-  read_view read_spef $level_dir/${level}_$corner.spef -corner $corner
-  sta::set_cmd_scene [sta::find_scene $corner]
-  sta::with_output_to_variable annotation {
-    report_parasitic_annotation -report_unannotated
-  }
-  set without_net 0
-  set dangling {}
-  set missing {}
-  set counts {}
-  foreach line [split $annotation \n] {
-    if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
-      dict set counts $kind $count
-    } elseif {[regexp {^ (\S+)$} $line -> name]} {
-      set pin [get_pins -quiet $name]
-      if {[llength $pin] != 1} {
-        lappend missing $name
-      } elseif {[$pin net] eq "NULL"} {
-        incr without_net
-      } elseif {[llength [get_pins -quiet -of_objects [$pin net]]] == 1 && ![llength [get_ports -quiet -of_objects [$pin net]]]} {
-        lappend dangling [get_full_name [$pin net]]
-      } else {
-        lappend missing $name
-      }
-    } elseif {[regexp {^  \S+$} $line]} {
-      continue
-    } elseif {[string trim $line] ne ""} {
-      error "unparsed line in the annotation report: $line"
+read_view read_spef $level_dir/${level}_$corner.spef
+sta::with_output_to_variable annotation {
+  report_parasitic_annotation -report_unannotated
+}
+set without_net 0
+set dangling {}
+set missing {}
+set counts {}
+foreach line [split $annotation \n] {
+  if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
+    dict set counts $kind $count
+  } elseif {[regexp {^ (\S+)$} $line -> name]} {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      lappend missing $name
+    } elseif {[$pin net] eq "NULL"} {
+      incr without_net
+    } elseif {[llength [get_pins -quiet -of_objects [$pin net]]] == 1 && ![llength [get_ports -quiet -of_objects [$pin net]]]} {
+      lappend dangling [get_full_name [$pin net]]
+    } else {
+      lappend missing $name
     }
+  } elseif {[regexp {^  \S+$} $line]} {
+    continue
+  } elseif {[string trim $line] ne ""} {
+    error "unparsed line in the annotation report: $line"
   }
-  if {[dict size $counts] != 2} {
-    error "the annotation report of $corner lacks a count: [string map {\n { | }} $annotation]"
-  }
-  if {[llength $missing] || [dict get $counts "partially unannotated"]} {
-    error "[llength $missing] unannotated and [dict get $counts {partially unannotated}] partly annotated drivers at $corner, first [lrange $missing 0 4]"
-  }
-  say "annotated every net at $corner, $without_net driver pins without a net, [llength $dangling] nets without a load ([lrange $dangling 0 7])"
 }
+if {[dict size $counts] != 2} {
+  error "the annotation report of $corner lacks a count: [string map {\n { | }} $annotation]"
+}
+if {[llength $missing] || [dict get $counts "partially unannotated"]} {
+  error "[llength $missing] unannotated and [dict get $counts {partially unannotated}] partly annotated drivers at $corner, first [lrange $missing 0 4]"
+}
+say "annotated every net at $corner, $without_net driver pins without a net, [llength $dangling] nets without a load ([lrange $dangling 0 7])"
 
-# Read the mode's constraints
-read_view read_sdc $level_dir/${level}_$mode.sdc
+# Read the constraints of the mode and corner
+read_view read_sdc $level_dir/${level}_${mode}_$corner.sdc
 
-# Report setup and hold at each corner
+# Report setup and hold
 # These are figures of the read-back, judged by nobody here.
-foreach corner $corners {
-  set scene [sta::find_scene $corner]
-  set figures {}
-  foreach {role side} {setup max hold min} {
-    lappend figures $role [format "WNS %.1f ps, TNS %.1f ps" \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
-      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
-  }
-  say "timing $level $mode $corner: setup [dict get $figures setup]; hold [dict get $figures hold]"
-  report_checks -path_delay min_max -scenes $corner -format end -group_path_count 3
+set figures {}
+foreach {role side} {setup max hold min} {
+  lappend figures $role [format "WNS %.1f ps, TNS %.1f ps" \
+    [sta::time_sta_ui [sta::worst_slack_cmd $side]] \
+    [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]]
 }
+
+# Check that the rising clock edge reaches every register
+# A constant on a clock gate's SE pin would stop it with the kit's Liberty.
+set clock_pins [all_registers -clock_pins]
+set unclocked {}
+foreach pin $clock_pins {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "" || $path eq "NULL" || ![regexp {^\S+ \S+ \S+ \S+ \^ \(clock} [$path tag]]} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+if {[llength $unclocked]} {
+  error "[llength $unclocked] of [llength $clock_pins] register clock pins get no rising clock edge with ${level}_${mode}_$corner.sdc, first [lrange $unclocked 0 3]"
+}
+
+# Check that scan_en starts no timed path
+# It is constant in every mode, held at the scan flops and cut elsewhere in shift.
+set scan_paths [find_timing_paths -from [get_ports scan_en] -path_delay min_max]
+if {[llength $scan_paths]} {
+  error "${level}_${mode}_$corner.sdc leaves timed paths from scan_en, one to [get_full_name [[lindex $scan_paths 0] pin]]"
+}
+say "clock $level $mode $corner: rising edge at all [llength $clock_pins] register clock pins, no timed path from scan_en"
+say "timing $level $mode $corner: setup [dict get $figures setup]; hold [dict get $figures hold]"
+report_checks -path_delay min_max -format end -group_path_count 3
 say "done in [format %.0f [flow_elapsed]] s"

@@ -130,11 +130,19 @@ large on the machine.
 
 `make handoff` writes `build/handoff/LEVEL/` for `dsv_tile` and `dsv_top`
 with the GDS, the LEF, Liberty at SS, TT and FF, the netlist, the SPEF of each
-corner and an SDC for each of the modes `func`, `capture` and `shift`, and
-writes `build/handoff/manifest.tsv`. It then reads every view back in
-OpenROAD and KLayout, in 200 s after `make signoff` (run release-4). The kit has one
-RC rule set, so a level's three SPEFs hold one extraction and differ only in
-their date line. *Asity-DSV integration* describes each file.
+corner and an SDC for each mode (`func`, `capture`, `shift`) at each corner
+(such as `dsv_top_func_ss.sdc`), 18 files for each level, and writes
+`build/handoff/manifest.tsv` with a row for each of the 36 files. Each SDC
+counts its port budgets from the mean clock arrival of its own corner, and the
+`shift` files hold `scan_en` at the scan flops rather than at the port, so
+that the kit's clock gates keep every register clocked. It then reads every
+view back in OpenROAD and KLayout and times each SDC in a session of its own
+corner. On the databases of run release-4 this gave sign-off's setup and hold
+WNS in every mode and corner, in about 8.5 min with `HANDOFF_JOBS=2` beside a
+build. Release 1.0 wrote one SDC for each mode, 24 files, in 200 s after
+`make signoff` (run release-4). The kit has one RC rule set, so a level's
+three SPEFs hold one extraction and differ only in their date line.
+*Asity-DSV integration* describes each file.
 
 ## Tools
 
