@@ -326,17 +326,17 @@ clock tree. The whole design counts eight tiles and the top's own cells.
      - 27,000
      - 27,000
      - 27,896 (+3.3%)
-     - release-3
+     - release-3, the same in top-closure-8
    * - ``dsv_top``, own cells
      - 18,000
      - 42,000
-     - 43,659 (+4.0%)
-     - top-closure-4, the same placement in release-3
+     - 43,907 (+4.5%)
+     - top-closure-8 (43,659 in release 1.0)
    * - Whole design
      - 234,000
      - 258,000
-     - 266,827 (+3.4%)
-     - 8 x 27,896 + 43,659
+     - 267,075 (+3.5%)
+     - 8 x 27,896 + 43,907
 
 The top's own logic came out well above the specification's estimate. The
 report FIFO with two write ports takes about 10,000 cells, the rasterizer's 24
@@ -354,8 +354,7 @@ release-3).
 
 After placement the flow adds hold buffers and the clock tree, and its later
 repair stages add buffers. ``make report-cell-growth`` sorts the cells of both
-final databases by the step that added them (run release-3, on the same
-databases as top-closure-6):
+final databases by the step that added them (run top-closure-8):
 
 .. list-table::
    :header-rows: 1
@@ -371,39 +370,41 @@ databases as top-closure-6):
    * - ``dsv_tile``
      - 27,132
      - 0
-     - 1,992 (1,340)
+     - 742 (91)
      - 731
      - 540
      - 228
-     - 30,623
+     - 29,373
    * - ``dsv_top``
-     - 37,792
+     - 37,794
      - 16
-     - 3,256 (1,327)
-     - 1,525
-     - 6,409
+     - 1,701 (93)
+     - 1,546
+     - 6,480
      - 729
-     - 49,727
+     - 48,266
    * - Whole design
-     - 254,848
+     - 254,850
      - 16
-     - 19,192 (12,047)
-     - 7,373
-     - 10,729
+     - 7,637 (821)
+     - 7,394
+     - 10,800
      - 2,553
-     - 294,711
+     - 283,250
 
 The port buffers and the repair buffers of placement are already in the placed
-counts. From placement to the final database the tile grows by 2,727 cells
-(+9.8%), 2,723 of them hold buffers and clock tree, and the top by 6,068
-(+13.9%), of which hold buffers and clock tree are 4,781 and the later repair
+counts. From placement to the final database the tile grows by 1,477 cells
+(+5.3%), 1,473 of them hold buffers and clock tree, and the top by 4,359
+(+9.9%), of which hold buffers and clock tree are 3,247 and the later repair
 stages' buffers the rest. These splits are by subtraction from the two
-reports. In the tile most hold buffers sit on scan shift paths, where a flop's
-QN drives the next SI directly (run tile-route-1).
+reports. Until the chains were ordered along the tree, most of the tile's hold
+buffers sat on scan shift paths (1,340 of 1,992 in release 1.0, run
+scan-hold-1).
 
-On the final databases the whole design is 294,711 cells, 14.2% over the
-corrected plan of 258,000 and 25.9% over the specification's 234,000. Of the
-60,711 cells over the specification's estimate, the top's own are 31,727 and
-the tiles' 8 x 3,623. ``make check-cells-final`` compares the final counts with
-27,000, 42,000 and 234,000 within 15%, and reports the top (+18.4%) and the
-whole design (+25.9%) as missed (run release-3).
+On the final databases the whole design is 283,250 cells, 9.8% over the
+corrected plan of 258,000 and 21.0% over the specification's 234,000. Of the
+49,250 cells over the specification's estimate, the top's own are 30,266 and
+the tiles' 8 x 2,373. ``make check-cells-final`` compares the final counts with
+27,000, 42,000 and 234,000 within 15%, and reports the whole design (+21.0%)
+as missed (run top-closure-8). Release 1.0 had 294,711 cells, and its top
+(+18.4%) missed as well.

@@ -286,6 +286,28 @@ estimates.
      - n/a
      - hold buffers on scan inputs 1,340 tile, 1,327 top
      - n/a
+   * - :doc:`view-timing-1`
+     - d100c93
+     - both
+     - tile views against flat timing at every tile port; flat timing at the tiles' scan inputs
+     - views up to 46.9 optimistic (setup)
+     - n/a
+     - views up to 19.9 optimistic (FF); flat costs scan inputs 1.4
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - :doc:`top-closure-8`
+     - 57c1848
+     - both
+     - rebuilt from the floorplan with the chains along the tree, sign-off, flat timing, scan checks
+     - +4.5 (estimate)
+     - 0
+     - +7.6 (FF)
+     - 0
+     - pass
+     - tile 29,373, top 48,266
+     - 109,064 die
    * - :doc:`flat-timing-1`
      - a231afd
      - both

@@ -40,6 +40,11 @@ if {$clean} {
   file copy -force $build_dir/routed.odb $build_dir/final.odb
   file copy -force $build_dir/routed.def $build_dir/final.def
   file copy -force $build_dir/routed.spef $build_dir/final.spef
+  # Date the copies now, since file copy keeps the source's time and make
+  # would find them older than this stage's input hash
+  foreach name {final.odb final.def final.spef} {
+    file mtime $build_dir/$name [clock seconds]
+  }
   puts "eco: the routed top meets every limit, taken on unchanged"
   write_report $build_dir/eco.rpt [join [list \
     "design        $design" \

@@ -79,6 +79,11 @@ if {![llength $violators]} {
   file copy -force $build_dir/vt.odb $build_dir/fix.odb
   file copy -force $build_dir/vt.def $build_dir/fix.def
   file copy -force $build_dir/final.spef $build_dir/fix.spef
+  # Date the copies now, since file copy keeps the source's time and make
+  # would find them older than this stage's input hash
+  foreach name {fix.odb fix.def fix.spef} {
+    file mtime $build_dir/$name [clock seconds]
+  }
   puts "fix: no pin over the slew limit, the top is taken on unchanged"
   write_report $build_dir/fix.rpt [join [list \
     "design        $design" \

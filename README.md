@@ -17,7 +17,8 @@ the two SRAM sets on either side of the top's own logic.
 This is release 1.0, commit d100c93 (tag `v1.0`). Every figure below comes
 from run release-4, a build of that commit from a clean clone and an empty
 build folder (`make signoff`, then `make handoff`), unless the table names an
-earlier run. The commits after d100c93 change only documents.
+earlier run. The commits after d100c93 change the flow toward release 1.1,
+which is not yet built from a clean clone (see [Since release 1.0](#since-release-10)).
 
 ## Targets and measured results
 
@@ -80,6 +81,29 @@ RTL freeze). Run release-4 built release 1.0 from a clean clone in one
 piece and gave the same DEFs, GDS, views and hand-off files as the build on
 record, the SPEFs but for their date line and the top's hand-off SDCs but
 for the order of their lines.
+
+## Since release 1.0
+
+The clock stages now take each scan chain's flops in the order of the clock
+tree, so that most shift paths run between flops of one leaf buffer and need
+no hold buffer (run scan-hold-1). The power grid stage keeps the supply straps
+inside the die, the hold stage keeps 50 ps of setup margin on the paths into
+the tiles, set from the views' measured error (run view-timing-1), and the
+hand-off writes an SDC for each mode and corner. Both levels were built from
+their floorplans with these changes and signed off (run top-closure-8):
+
+| Figure | Release 1.0 (release-4) | Run top-closure-8 |
+|---|---|---|
+| Tile | SIGNOFF PASS, 30,623 final cells, 5.849 mW | SIGNOFF PASS, 29,373 final cells, 5.830 mW |
+| Top | SIGNOFF OPEN on the mutants (25 of 30), 49,727 final cells, 112.306 mW | mutants open (24 of 30), 48,266 final cells, 111.658 mW |
+| Whole design | 294,711 final cells, 12,047 hold buffers on scan inputs | 283,250 final cells, 821 hold buffers on scan inputs |
+| Top setup and hold | +2.9 ps, +5.4 ps at FF | +4.5 ps, +7.6 ps at FF |
+| Flat timing | setup +2.9 ps, hold +5.4 ps at FF | setup +4.5 ps, hold +2.2 ps at FF |
+
+The top's figures are estimates, as above. Flat hold at FF is lower than in
+release 1.0, because the tiles are clocked earlier against the top's
+registers and the inputs' budgets count from a mean that includes them; it
+is met, and the hold stage's input margin was left as it is.
 
 ## Documents
 
