@@ -76,8 +76,8 @@ Results
      - 29 of 30, 19 of 20
      - 29 of 30, 19 of 20
    * - Top sign-off
-     - SIGNOFF OPEN, mutants open (25 of 30)
-     - mutants open (24 of 30); record failed on the wire length alone
+     - SIGNOFF OPEN, 29 passed, mutants open (25 of 30)
+     - SIGNOFF OPEN, 29 passed, mutants open (25 of 30; 24 in the first run)
    * - Top final cells
      - 49,727
      - 48,266
@@ -114,10 +114,10 @@ Both outline goals and the new goals of the sign-off configurations
 (power and final cells below release 1.0's) passed. The top's record check
 failed on the wire length alone (675,932 um against 701,620 um recorded,
 3.7% less), so the top was signed off again with ``--record``, which renews
-``runs/signoff.csv``. In the first top run the mutant check caught 24 of 30,
-with flat timing and the scan checks running beside it. Release 1.0 caught
-25, and 24 in another run of the same check under load (the README's
-status).
+``runs/signoff.csv``. That run ended in SIGNOFF OPEN with 29 passed and the
+mutants alone open, at 25 of 30 as in release 1.0. In the first run, with
+flat timing and the scan checks beside it, the mutant check caught 24, as
+release 1.0 did once under load (the README's status).
 
 The project's checks passed: the routed tile's targets (utilization 57.0%,
 within its band of 53 to 63%), scan shift of 16 chains with 29,107 flops and
@@ -134,6 +134,13 @@ than release 1.0's did relative to its own (tile 0 at 375.4 ps against the
 top's 404.1 ps at SS, 384.1 against 404.9 before). That moves the flat
 reference earlier than the 13 ps hold margin at FF of the hold stage
 expects. The hold is met, and the margin was not changed in this run.
+
+``scripts/handoff.sh`` (``make handoff`` without its view targets, so that
+no stage ran again) wrote the 36 hand-off files of this build and read them
+back, PASS in 257 s with two jobs. Every SDC counts its budgets from a
+register within 0.25 ps of its corner's mean, and the read-back times each in
+its own corner: the top at +4.5 ps of setup at SS and +7.7 ps of hold at FF,
+the tile at +13.2 ps and +12.1 ps, as in sign-off.
 
 Stage times
 -----------

@@ -95,7 +95,7 @@ their floorplans with these changes and signed off (run top-closure-8):
 | Figure | Release 1.0 (release-4) | Run top-closure-8 |
 |---|---|---|
 | Tile | SIGNOFF PASS, 30,623 final cells, 5.849 mW | SIGNOFF PASS, 29,373 final cells, 5.830 mW |
-| Top | SIGNOFF OPEN on the mutants (25 of 30), 49,727 final cells, 112.306 mW | mutants open (24 of 30), 48,266 final cells, 111.658 mW |
+| Top | SIGNOFF OPEN on the mutants (25 of 30), 49,727 final cells, 112.306 mW | SIGNOFF OPEN on the mutants (25 of 30), 48,266 final cells, 111.658 mW |
 | Whole design | 294,711 final cells, 12,047 hold buffers on scan inputs | 283,250 final cells, 821 hold buffers on scan inputs |
 | Top setup and hold | +2.9 ps, +5.4 ps at FF | +4.5 ps, +7.6 ps at FF |
 | Flat timing | setup +2.9 ps, hold +5.4 ps at FF | setup +4.5 ps, hold +2.2 ps at FF |
