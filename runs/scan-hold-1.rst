@@ -130,8 +130,8 @@ a load and removed. On the same trees:
    * - ``dsv_top``, along the tree
      - 5,440 of 6,419
      - 13,177
-     - 46
-     - 324
+     - 45
+     - 312
 
 In the tile the walk lengthens the scan wiring by a quarter, since a leaf's
 flops lie in a patch that the location order crossed in strips. At the top
