@@ -12,9 +12,10 @@ again here.
 
 The block is not signed off. The tile passes a whole sign-off run (SIGNOFF
 PASS). The top ends in SIGNOFF OPEN with 29 checks passed and the mutant
-check alone open. This is release 1.0, commit d100c93 (tag ``v1.0``), and
-its figures come from run release-4, a build of that commit from a clean
-clone and an empty build folder, unless a run is named. Figures at the top
+check alone open. This is release 1.1, commit c2ad3b1 (tag ``v1.1``), and
+its figures come from run release-5, a build of that commit from a clean
+clone and an empty build folder, unless a run is named. Release 1.0, commit
+d100c93 (tag ``v1.0``), was built the same way in run release-4. Figures at the top
 are estimates for the reasons given in
 `What the figures rest on`_, and `Open items`_ lists what is missing.
 
@@ -83,10 +84,11 @@ every mode and corner, and its budgets count from the register clock pin
 nearest that corner's mean (the ``-reference_pin``). The three files of a
 mode differ only in that pin. Time each corner with its own file.
 
-On the databases of run release-4 every file takes the same register as
-sign-off in its mode and corner, at most 0.17 ps from the mean, and the
-manifest names each one. Read back with the kit's Liberty, each file gives
-the setup and hold WNS of sign-off in its mode and corner within 0.1 ps.
+In run release-5 each file's mean equals sign-off's clock arrival at its
+corner to the picosecond, its register lies at most 0.25 ps from that mean,
+and the manifest names each one. Read back with the kit's Liberty, each file
+gives the setup and hold WNS of sign-off in its mode and corner within
+0.1 ps.
 
 The ``shift`` files hold ``scan_en`` at 1 on the SE pins of the scan flops
 instead of on the port. They cut its paths to the SE pins of the clock gates
@@ -113,27 +115,27 @@ Every file can be rebuilt from the repository with the tools that the README
 lists and the kit's ASAP7 platform in ``$FLOW_HOME``. ``make signoff`` builds
 both levels from the RTL to GDS and views, runs sign-off at both levels and
 the project's checks. ``make handoff`` then collects the views, and
-``make tile`` and ``make top`` build one level each. In run release-4,
-``make signoff`` took 4 h 0 min from an empty build folder, its largest
-process held 31.9 GB, and ``make handoff`` then took 200 s. Run them with
-nothing else large beside them.
+``make tile`` and ``make top`` build one level each. In run release-5,
+``make signoff`` took 3 h 13 min from an empty build folder, its largest
+process held 30.3 GB, and ``make handoff`` then took 573 s with
+``HANDOFF_JOBS=2``. Run them with nothing else large beside them.
 
 Keep ``THREADS`` at its default of 8. It is an input of every stage, and
 another value rebuilds every stage below the target.
 
-The clean build of run release-4 gave every DEF, GDS, view and hand-off
-file of the build on record byte for byte, with two exceptions. The SPEFs
-differ in their ``*DATE`` line. The top's three SDCs hold the same lines in
-another order, because release 1.0 writes each SRAM derate three times, once
-for each corner's copy of the SRAM libraries, in the order of the loaded
-cells, and that order changes between sessions.
+The clean build of run release-5 gave every DEF, GDS, view and hand-off
+file of the build of run top-closure-8 byte for byte, its 18 SDCs included,
+and the SPEFs but for their ``*DATE`` line. *Release build 5: release 1.1*,
+section Hand-off manifest, gives the sha256 of every file. When you compare
+two builds of release 1.1, compare the SDCs byte for byte and the SPEFs
+without their date line.
 
-Builds after release 1.0 write nine SDCs for each level with each derate
-once, sorted by cell. Two hand-off runs on the databases of run release-4
-gave the same 18 SDCs byte for byte, and they took 8 min 17 s and 8 min
-42 s with ``HANDOFF_JOBS=2`` while a build ran beside them. When you compare
-two such builds, compare the SDCs byte for byte and the SPEFs without their
-date line. When one side is release
+Release 1.0's clean build (run release-4) matched its build on record in the
+same way but for its top's three SDCs, which held the same lines in another
+order: release 1.0 writes each SRAM derate three times, once for each
+corner's copy of the SRAM libraries, in the order of the loaded cells, and
+that order changes between sessions. Release 1.1 writes nine SDCs for each
+level with each derate once, sorted by cell. When one side is release
 1.0 (*Release build 4: release 1.0*, section Hand-off manifest), compare
 each SDC with the release's SDC of its mode after removing the
 ``-reference_pin`` options. The tile's ``func`` and ``capture`` files are
@@ -188,7 +190,9 @@ The block has one supply, VDD and VSS. In the top, M1 and M2 rails and M5 to
 M7 straps feed the cells and SRAMs, an M8 and M9 mesh spans the die, and via
 stacks from M8 reach each tile's M5 straps. The M9 straps run in pairs of
 VDD and VSS, 1.6 um wide and 2.4 um apart, every 8.0 um, and end at the
-die's edge like the supply pins on them (runs top-closure-7 and release-4).
+die's edge like the supply pins on them (run release-5). The power grid
+stage lays them to the die's boundary, and the hold stage stops the build if
+any supply shape lies outside the die.
 
 Sign-off feeds the mesh from flip-chip bumps on a regular array, with a bump
 of each rail every 50 um in both directions. One VDD bump row and column pass
@@ -214,13 +218,13 @@ their drops add, and each level's share is its limit in the table.
    * - ``dsv_top``, at TT (estimate)
      - 2.0%
      - 0.89%
-     - 0.94%
-     - release-4, the same in top-closure-6 and top-closure-7
+     - 0.93%
+     - release-5 (0.94% VSS in release 1.0)
    * - ``dsv_tile``, at TT
      - 1.0%
      - 0.16%
-     - 0.17%
-     - top-closure-2
+     - 0.19%
+     - release-5 (0.17% VSS in release 1.0)
 
 The worst points of the top lie over tiles 1 and 2. The analysis holds every
 feed point at the ideal supply, so the drop in the bumps, the package and
@@ -267,11 +271,11 @@ The mean depends on what is timed. At the top the tiles are timing models, so
 their registers are not in the mean. Flat, the tiles' registers join it, and
 the reference moves 6.2 ps earlier at FF and 14.3 ps earlier at SS (run
 top-closure-5). The hold stage swaps cells on the input ports' hold paths to
-RVT to leave margin for that shift (28 cells in runs top-closure-7 and
-release-4). It also
-swaps the cells on paths into the tiles' inputs with under 35 ps of setup
-slack to SLVT, because flat timing read such a path 25 ps worse than the
-tile's views did (run top-closure-7).
+RVT to leave margin for that shift (18 cells in run release-5, 28 in
+release 1.0). It also swaps the cells on paths into the tiles' inputs with
+under 50 ps of setup slack to SLVT (4 cells in run release-5), because the
+tile's views read such paths up to 46.9 ps optimistic at SS against flat
+timing (run view-timing-1; release 1.0 kept 35 ps).
 
 The uncertainty and the derates in the SDCs are those of the implementation
 plan (section Clocks, reset and test), so you need not add them when you
@@ -526,8 +530,8 @@ within two functional periods.
 
 ``make check-scan`` traces every chain through both netlists and shifts a
 random pattern and a 0011 flush through all 16 chains at once. It runs
-without cell delays, so hold in shift rests on static timing (+5.4 ps at FF
-in flat timing, see `Results`_).
+without cell delays, so hold in shift rests on static timing (+6.8 ps at FF
+in shift mode in flat timing, run release-5).
 ``make check-scan-selftest`` cuts one link of chain 5 and must see chain 5
 alone fail. No test patterns are delivered, and fault coverage was not
 measured.
@@ -535,19 +539,19 @@ measured.
 Power
 -----
 
-Sign-off gives 112.3 mW for the top at TT and the functional period, on the
+Sign-off gives 111.7 mW for the top at TT and the functional period, on the
 sustained workload of the top's testbench with the extracted parasitics
-(112.31 mW in runs release-4 and top-closure-7, 112.32 mW in runs
-top-closure-6 and release-3). The workload gives
+(111.66 mW in runs release-5 and top-closure-8; 112.31 mW in release 1.0,
+run release-4). The workload gives
 every segment 128 shot columns, leaves no gap on the input streams and no
 stall on the report stream, and contains configuration reloads at stripe
 boundaries and a fully flagged stripe of 32 segments. It runs 14,717 ns.
 Its activity comes from a simulation without cell delays, so glitch power
 is left out.
 
-Of the total, 85.0 mW is macro power (runs top-closure-6 and release-4). Each tile counts
-with the 5.849 mW that the tile's own sign-off measured on tile 0's activity
-in the same workload (runs release-3 and release-4). Each SRAM counts with what the kit's
+Of the total, 84.8 mW is macro power (run release-5). Each tile counts
+with the 5.830 mW that the tile's own sign-off measured on tile 0's activity
+in the same workload (run release-5). Each SRAM counts with what the kit's
 typical Liberty states plus the specification's estimate of 5, 3 and 2 mW
 for the 256x256, 256x128 and 256x64. The top's power is therefore an
 estimate, and so is its drop.
@@ -583,49 +587,49 @@ Results
      - Run
      - Basis
    * - Setup at SS, top in sign-off
-     - +2.9 ps
-     - release-4
+     - +4.5 ps (+2.9 ps in release 1.0)
+     - release-5
      - estimate
    * - Hold at FF, top in sign-off
-     - +5.4 ps
-     - release-4
+     - +7.6 ps (+5.4 ps in release 1.0)
+     - release-5
      - estimate
    * - Flat timing, both levels
-     - setup +2.9 ps at SS, hold +5.4 ps at FF and +15.2 ps at SS, no miss
+     - setup +4.5 ps at SS, hold +2.2 ps at FF and +7.1 ps at SS, no miss
        in any mode
-     - release-4
+     - release-5
      - estimate (SRAM views)
    * - Skew through the hierarchy, flat
-     - 51.3 ps at SS, 36.3 ps at FF
-     - release-4
+     - 62.1 ps at SS, 36.5 ps at FF
+     - release-5
      - estimate (SRAM views)
    * - Slew and capacitance, flat
      - no pin over the Liberty's limits, the tiles' inputs included
-     - release-4
+     - release-5
      - estimate (SRAM views)
    * - Tile setup at SS, hold at FF
-     - +15.8 ps, +9.3 ps
-     - release-4
+     - +13.2 ps, +12.1 ps
+     - release-5
      - tile alone
    * - Throughput
      - 256 cycles per segment
-     - function-1
+     - function-1, the bench again in release-5
      - RTL testbench
    * - Equivalence and gate-level testbench, top
      - passed (equiv 6 of 6, gatesim 18 of 18)
-     - release-4
+     - release-5
      - final netlist
    * - DRC and LVS, top
      - passed, 0 violations
-     - release-4
+     - release-5
      - a fifth of the die, SRAMs as black boxes
    * - Scan shift
      - 16 chains pass, the self-test fails chain 5 alone
-     - release-4
+     - release-5
      - netlists, no cell delays
    * - SLVT share (limit 32%)
-     - tile 11.7%, top 16.1%, whole design 12.5%
-     - release-4
+     - tile 12.2%, top 16.0%, whole design 12.9%
+     - release-5
      - final databases
 
 Open items
@@ -639,15 +643,14 @@ Open items
      - Figure
      - Run
    * - Mutants at the top
-     - 25 of 30 caught (83.3%) against 26 (85%), and 24 when one
-       set-aside analysis does not end in time. The survivors cannot be
-       seen at the top's ports.
-     - release-4, top-closure-7, release-3
-   * - Top's own cells
-     - 49,727 on the final database against a plan of about 42,000 placed
-       (+18.4%, outside the 15% band); 43,659 placed
-     - final release-4, placed top-closure-4
+     - 24 of 30 caught (80%) against 26 (85%) in run release-5, 25 (83.3%)
+       in the recorded run of the same netlist, since whether one
+       analysis ends in time depends on the machine's load. The survivors
+       cannot be seen at the top's ports.
+     - release-5, top-closure-8, release-4
    * - Cells of the whole design
-     - 294,711 on the final databases against about 234,000 (+25.9%);
-       266,827 placed
-     - final release-4, placed top-closure-7
+     - 283,250 on the final databases against about 234,000 (+21.0%);
+       267,075 placed. The top's own 48,266 final cells are within the
+       15% band of its plan of 42,000 (+14.9%; 49,727 and +18.4% in
+       release 1.0).
+     - final release-5, placed top-closure-8

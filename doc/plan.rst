@@ -354,7 +354,7 @@ release-3).
 
 After placement the flow adds hold buffers and the clock tree, and its later
 repair stages add buffers. ``make report-cell-growth`` sorts the cells of both
-final databases by the step that added them (run top-closure-8):
+final databases by the step that added them (runs top-closure-8 and release-5):
 
 .. list-table::
    :header-rows: 1
@@ -406,5 +406,5 @@ corrected plan of 258,000 and 21.0% over the specification's 234,000. Of the
 49,250 cells over the specification's estimate, the top's own are 30,266 and
 the tiles' 8 x 2,373. ``make check-cells-final`` compares the final counts with
 27,000, 42,000 and 234,000 within 15%, and reports the whole design (+21.0%)
-as missed (run top-closure-8). Release 1.0 had 294,711 cells, and its top
+as missed (runs top-closure-8 and release-5). Release 1.0 had 294,711 cells, and its top
 (+18.4%) missed as well.

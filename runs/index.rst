@@ -308,6 +308,17 @@ estimates.
      - pass
      - tile 29,373, top 48,266
      - 109,064 die
+   * - :doc:`release-5`
+     - c2ad3b1
+     - both, clean clone
+     - release 1.1: make signoff and make handoff, 3 h 22 min; same DEF, GDS, views and hand-off (SDCs included) as top-closure-8
+     - +4.5 (estimate)
+     - 0
+     - +7.6 (FF)
+     - 0
+     - pass
+     - tile 29,373, top 48,266
+     - 109,064 die
    * - :doc:`flat-timing-1`
      - a231afd
      - both

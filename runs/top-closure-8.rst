@@ -83,7 +83,7 @@ Results
      - 48,266
    * - Top power at the workload
      - 112.306 mW
-     - 111.658 mW
+     - 111.657 mW
    * - Top setup, hold
      - +2.9 ps, +5.4 ps (FF)
      - +4.5 ps, +7.6 ps (FF)

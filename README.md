@@ -10,100 +10,118 @@ eight copies of a hardened convolution tile, `dsv_tile`.
 
 ![Routed top level: eight tiles in two rows around the SRAM band](doc/images/dsv_top_routed.png)
 
-The routed top (run release-4, M2 to M7 drawn) has four tiles in each row,
+The routed top (run release-5, M2 to M7 drawn) has four tiles in each row,
 the north row mirrored so that every tile's pins face the band. The band holds
 the two SRAM sets on either side of the top's own logic.
 
-This is release 1.0, commit d100c93 (tag `v1.0`). Every figure below comes
-from run release-4, a build of that commit from a clean clone and an empty
-build folder (`make signoff`, then `make handoff`), unless the table names an
-earlier run. The commits after d100c93 change the flow toward release 1.1,
-which is not yet built from a clean clone (see [Since release 1.0](#since-release-10)).
+This is release 1.1, commit c2ad3b1 (tag `v1.1`). Its figures come from run
+release-5, a build of that commit from a clean clone and an empty build
+folder (`make signoff`, then `make handoff`), and release 1.0's, commit
+d100c93 (tag `v1.0`), from run release-4, built the same way, unless the
+table names an earlier run.
 
 ## Targets and measured results
 
 Figures at the top rest on the tile's abstract and Liberty views and on the
 SRAMs' typical views, so they are estimates. Run records are in `runs/`.
 
-| Target | Specification | Measured | Run (commit) |
+| Target | Specification | Release 1.0 (release-4, d100c93) | Release 1.1 (release-5, c2ad3b1) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (27 checks passed), top SIGNOFF OPEN (29 passed, mutants open) | release-4 (d100c93) |
-| Setup at SS, 941 ps | slack at least 0 with 28 ps uncertainty and 5% OCV | tile +15.8 ps, top +2.9 ps in sign-off and in flat timing, the one-cycle distribution and the two-stage through bus included | release-4 (d100c93) |
-| Hold at SS and FF | slack at least 0 with 8 ps uncertainty | tile +9.3 ps at FF, top +5.4 ps at FF in sign-off and in flat timing, +15.2 ps at SS in flat timing | release-4 (d100c93) |
-| Port budgets | as in *Asity-DSV integration*, section Ports | met in every mode at both corners | release-4 (d100c93) |
-| Slew and capacitance | the Liberty's limits (320 ps slew) | no pin over at either level, the tiles' inputs included | release-4 (d100c93) |
-| Skew through the hierarchy | at most 100 ps between registers that share a path | 51.3 ps at SS, 36.3 ps at FF (flat timing) | release-4 (d100c93) |
-| Throughput | one segment per 256 cycles | 256 cycles (`FIGURE segment_cycles` in the sustained workload) | function-1 (d0f4788), the bench again in release-4 (d100c93) |
-| Tile cells | 27,000 placed | 27,896 placed (+3.3%), 30,623 final | placed release-3 (f6c1c52), final release-4 (d100c93); the placed database is the same by sha256 |
-| Top's own cells | 42,000 placed, corrected from the specification's 18,000 | 43,659 placed (+4.0%), 49,727 final | placed top-closure-4 (8723fca), final release-4 (d100c93); the placed database is the same by sha256 |
-| Whole design | 258,000 placed (8 x 27,000 + 42,000), corrected from the specification's 234,000 | 266,827 placed (+3.4%), 294,711 final | placed top-closure-7 (47b470c), final release-4 (d100c93) |
-| SLVT share | at most 32% of cells | tile 11.7%, top 16.1%, whole design 12.5% | release-4 (d100c93) |
-| Tile utilization | 58% on the final database | 58.3% | release-4 (d100c93) |
-| Static IR drop | tile 1.0%, top 2.0% (3% per rail together) | tile 0.16% VDD and 0.17% VSS, top 0.94% on the worst rail, on the SRAMs' estimated power | release-4 (d100c93) |
-| Scan | full scan, 16 chains through the tiles | 16 chains, 29,107 scan flops, shift clean, and with chain 5 cut only chain 5 fails | release-4 (d100c93) |
-| Reset | no control output unknown after reset (Icarus) | passed | release-4 (d100c93) |
-| Mutants | 85% of 30 (26), 70% of 20 in control | tile 29 of 30 and 19 of 20, top 25 of 30 (open) and 20 of 20 | release-4 (d100c93) |
-| Coverage | 90% of lines and branches | passed at both levels | release-4 (d100c93) |
-| DRC and LVS | no class of error beyond a stock block's | passed at both levels, the top's deck on 228 of 1,140 windows | release-4 (d100c93) |
-| Outline | the frozen outline (goals of at most 7,262 and 109,064 um2) | die 375.408 x 290.520 um (109,063.5 um2), tile 85.104 x 85.320 um (7,261.1 um2), both goals passed | release-4 (d100c93) |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (27 checks passed), top SIGNOFF OPEN (29 passed, mutants open) | the same |
+| Setup at SS, 941 ps | slack at least 0 with 28 ps uncertainty and 5% OCV | tile +15.8 ps, top +2.9 ps in sign-off and in flat timing | tile +13.2 ps, top +4.5 ps in sign-off and in flat timing |
+| Hold at SS and FF | slack at least 0 with 8 ps uncertainty | tile +9.3 ps at FF; top +5.4 ps at FF in sign-off and in flat timing, +15.2 ps at SS in flat timing | tile +12.1 ps at FF; top +7.6 ps at FF in sign-off, +2.2 ps at FF and +7.1 ps at SS in flat timing |
+| Port budgets | as in *Asity-DSV integration*, section Ports | met in every mode at both corners | the same |
+| Slew and capacitance | the Liberty's limits (320 ps slew) | no pin over at either level, the tiles' inputs included | the same |
+| Skew through the hierarchy | at most 100 ps between registers that share a path | 51.3 ps at SS, 36.3 ps at FF (flat timing) | 62.1 ps at SS, 36.5 ps at FF (flat timing) |
+| Throughput | one segment per 256 cycles | 256 cycles (`FIGURE segment_cycles` in the sustained workload; first in run function-1, d0f4788) | the same |
+| Tile cells | 27,000 placed | 27,896 placed (+3.3%, first in run release-3), 30,623 final | 27,896 placed, 29,373 final |
+| Top's own cells | 42,000 placed, corrected from the specification's 18,000 | 43,659 placed (+4.0%, first in run top-closure-4), 49,727 final | 43,907 placed (+4.5%), 48,266 final |
+| Whole design | 258,000 placed (8 x 27,000 + 42,000), corrected from the specification's 234,000 | 266,827 placed (+3.4%), 294,711 final | 267,075 placed (+3.5%), 283,250 final |
+| Power at the workload | no limit; release 1.1 lower than 1.0 at each level | tile 5.849 mW, top 112.306 mW | tile 5.830 mW, top 111.657 mW |
+| Hold buffers on scan inputs | no limit; release 1.1 at most 6,000 over the whole design | 12,047 | 821 |
+| SLVT share | at most 32% of cells | tile 11.7%, top 16.1%, whole design 12.5% | tile 12.2%, top 16.0%, whole design 12.9% |
+| Tile utilization | 58% on the final database | 58.3% | 57.0% |
+| Static IR drop | tile 1.0%, top 2.0% (3% per rail together) | tile 0.16% VDD and 0.17% VSS, top 0.94% on the worst rail, on the SRAMs' estimated power | tile 0.16% VDD and 0.19% VSS, top 0.93% on the worst rail, on the SRAMs' estimated power |
+| Scan | full scan, 16 chains through the tiles | 16 chains, 29,107 scan flops, shift clean, and with chain 5 cut only chain 5 fails | the same |
+| Reset | no control output unknown after reset (Icarus) | passed | passed |
+| Mutants | 85% of 30 (26), 70% of 20 in control | tile 29 of 30 and 19 of 20, top 25 of 30 (open) and 20 of 20 | tile 29 of 30 and 19 of 20, top 24 of 30 (open) and 20 of 20 |
+| Coverage | 90% of lines and branches | passed at both levels | passed at both levels |
+| DRC and LVS | no class of error beyond a stock block's | passed at both levels, the top's deck on 228 of 1,140 windows | the same |
+| Outline | the frozen outline (goals of at most 7,262 and 109,064 um2) | die 375.408 x 290.520 um (109,063.5 um2), tile 85.104 x 85.320 um (7,261.1 um2), both goals passed | the same |
+| Hand-off | GDS, LEF, Liberty, netlist, SPEF and SDC of each level | 24 files, one SDC for each mode | 36 files, one SDC for each mode and corner, the same byte for byte from two builds |
 
 The cell budgets are placed counts, and the whole design counts eight tiles
 and the top's own cells. Where the final databases' cells come from
 (synthesis and scan, hold buffers, clock tree, repair and port buffers), and
 how many are added after placement, is set out in *Asity-DSV implementation
-plan*, section Cell counts.
+plan*, section Cell counts. The power and hold-buffer rows are the targets of
+release 1.1. The power targets stand as goals in `signoff/dsv_tile.toml` and
+`signoff/dsv_top.toml` with the final cells, and both levels' goal checks
+passed in run release-5.
 
 ## Status
 
 The tile passes a whole `signoff run` (SIGNOFF PASS). The top is **not signed
 off**. Its `signoff run` ends in SIGNOFF OPEN, with the mutant check alone
-open at 25 of 30 caught against the 26 that 85% needs (24 in another run of
-the same check, as the machine's load decides whether one set-aside
-analysis ends in time),
-so the design is not signed off either. The survivors lie inside the tiles,
+open at 24 of 30 caught in run release-5 against the 26 that 85% needs (25
+in the recorded run of the same netlist, top-closure-8, and in release 1.0),
+since the machine's load decides whether one analysis ends in time. The
+design is therefore not signed off either. The survivors lie inside the tiles,
 on signals that no input sequence at `dsv_top`'s ports can show, and
 `signoff/pending` gives the reason for each.
 
-Also open: `make check-cells-final` reports the final databases as over the
-plan, a miss that it lists and does not fail on. The top's 49,727 cells are
-18.4% over 42,000, and the whole design's 294,711 are 25.9% over the
-specification's 234,000, which the script compares with (14.2% over the
-corrected 258,000). The placed counts are within the plan, as the table shows.
+Also open: `make check-cells-final` passes each level but reports the whole
+design's 283,250 final cells as 21.0% over the specification's 234,000, which
+the script compares with (9.8% over the corrected 258,000), a miss that it
+lists and does not fail on. The placed counts are within the plan, as the
+table shows.
 
 Closed: setup, hold, port budgets, slew and capacitance at both levels and in
 flat timing across the hierarchy, equivalence and gate-level simulation of
 both netlists, DRC, LVS, static IR drop, scan shift, the four-state reset
-check, throughput, the outline goals, tile utilization, coverage and the
-tile's mutants. ECOs on the routed top route only their changed nets (run
+check, throughput, the outline goals, tile utilization, coverage, the tile's
+mutants and the release 1.1 targets for power, final cells and scan-path
+hold buffers. ECOs on the routed top route only their changed nets (run
 eco-route-1), and `make handoff` builds and reads back every view of both
 levels. The RTL is frozen at commit 4bc24f6 (*Asity-DSV interface*, section
-RTL freeze). Run release-4 built release 1.0 from a clean clone in one
-piece and gave the same DEFs, GDS, views and hand-off files as the build on
-record, the SPEFs but for their date line and the top's hand-off SDCs but
-for the order of their lines.
+RTL freeze). Run release-5 built release 1.1 from a clean clone in one piece
+and gave the same DEFs, GDS, views and hand-off files, its 18 SDCs included,
+as the build of run top-closure-8, and the SPEFs but for their date line.
 
-## Since release 1.0
+## Release 1.1 against 1.0
 
-The clock stages now take each scan chain's flops in the order of the clock
-tree, so that most shift paths run between flops of one leaf buffer and need
-no hold buffer (run scan-hold-1). The power grid stage keeps the supply straps
-inside the die, the hold stage keeps 50 ps of setup margin on the paths into
-the tiles, set from the views' measured error (run view-timing-1), and the
-hand-off writes an SDC for each mode and corner. Both levels were built from
-their floorplans with these changes and signed off (run top-closure-8):
+Release 1.1 keeps the RTL, the bench and the constraints of 1.0 and changes
+the flow where release 1.0's figures showed a cost:
 
-| Figure | Release 1.0 (release-4) | Run top-closure-8 |
-|---|---|---|
-| Tile | SIGNOFF PASS, 30,623 final cells, 5.849 mW | SIGNOFF PASS, 29,373 final cells, 5.830 mW |
-| Top | SIGNOFF OPEN on the mutants (25 of 30), 49,727 final cells, 112.306 mW | SIGNOFF OPEN on the mutants (25 of 30), 48,266 final cells, 111.658 mW |
-| Whole design | 294,711 final cells, 12,047 hold buffers on scan inputs | 283,250 final cells, 821 hold buffers on scan inputs |
-| Top setup and hold | +2.9 ps, +5.4 ps at FF | +4.5 ps, +7.6 ps at FF |
-| Flat timing | setup +2.9 ps, hold +5.4 ps at FF | setup +4.5 ps, hold +2.2 ps at FF |
+- Hold buffers on scan inputs. In 1.0 they were 12,047 of the whole design's
+  294,711 cells, and nearly all of them sat on shift hops between flops of
+  two different clock-tree leaves, where the tree's skew and derates ate the
+  15 ps hold margin (run scan-hold-1). The clock stages now take each chain's
+  flops in the order of the built tree, so that 86% of the tile's hops and
+  85% of the top's run within one leaf. 821 are left.
+- Supply straps. pdngen ran the top's M9 straps 9 nm past the die's north
+  and south edges, and 1.0's hold stage clipped them. The grid stage now
+  extends them to the boundary, and the hold stage only checks that no
+  supply shape lies outside the die.
+- Setup margin into the tiles. The tile's views read up to 46.9 ps
+  optimistic against flat timing at SS (run view-timing-1), so the hold
+  stage keeps 50 ps of setup margin on paths into the tiles (35 ps in 1.0),
+  and *Asity-DSV integration* gives the margins by port group.
+- Hand-off SDCs. 1.0 wrote one SDC a mode, with one reference register for
+  every corner and each SRAM derate three times in an order that changed
+  between sessions. 1.1 writes one for each mode and corner, with its own
+  corner's reference register and each derate once, sorted, and the `shift`
+  files hold `scan_en` at the scan flops.
 
-The top's figures are estimates, as above. Flat hold at FF is lower than in
-release 1.0, because the tiles are clocked earlier against the top's
-registers and the inputs' budgets count from a mean that includes them; it
-is met, and the hold stage's input margin was left as it is.
+Flat hold at FF fell from +5.4 to +2.2 ps, on input paths into the shot
+decoder: the tiles are clocked about 8 ps earlier against the top's
+registers, and the inputs' budgets count from a mean that includes them
+flat. It is met, and the hold stage's input margin (13 ps at FF) was not
+derived again.
+
+The tag `v1.0` still names commit d100c93, which run release-4 built from a
+clean clone; its records, that run's hand-off manifest included, stay in
+`runs/`. Run release-5 holds release 1.1's manifest.
 
 ## Documents
 
@@ -147,10 +165,10 @@ with another value, a check target included, rebuilds every stage below it.
 `make signoff` is the release build. It signs off the tile (four jobs) beside
 the top's build, then the top alone at `SIGNOFF_JOBS` jobs (12 unless set),
 and then runs the project's checks, with every step's time in
-`build/signoff/summary.txt`. From an empty build folder it took 4 h 0 min
-(run release-4). Its largest process held 31.9 GB (run release-4) and the
-top's sign-off up to 15 GB (run top-closure-4), so run it with nothing else
-large on the machine.
+`build/signoff/summary.txt`. From an empty build folder it took 3 h 13 min
+(run release-5; 4 h 0 min for release 1.0 in run release-4). Its largest
+process held 30.3 GB (run release-5) and the top's sign-off up to 15 GB (run
+top-closure-4), so run it with nothing else large on the machine.
 
 `make handoff` writes `build/handoff/LEVEL/` for `dsv_tile` and `dsv_top`
 with the GDS, the LEF, Liberty at SS, TT and FF, the netlist, the SPEF of each
@@ -161,10 +179,10 @@ counts its port budgets from the mean clock arrival of its own corner, and the
 `shift` files hold `scan_en` at the scan flops rather than at the port, so
 that the kit's clock gates keep every register clocked. It then reads every
 view back in OpenROAD and KLayout and times each SDC in a session of its own
-corner. On the databases of run release-4 this gave sign-off's setup and hold
-WNS in every mode and corner, in about 8.5 min with `HANDOFF_JOBS=2` beside a
-build. Release 1.0 wrote one SDC for each mode, 24 files, in 200 s after
-`make signoff` (run release-4). The kit has one RC rule set, so a level's
+corner. In run release-5 this gave sign-off's setup and hold WNS in every
+mode and corner within 0.1 ps, and took 573 s with `HANDOFF_JOBS=2` after
+`make signoff`. Release 1.0 wrote one SDC for each mode, 24 files, in 200 s
+(run release-4). The kit has one RC rule set, so a level's
 three SPEFs hold one extraction and differ only in their date line.
 *Asity-DSV integration* describes each file.
 
