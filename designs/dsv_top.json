@@ -40,7 +40,8 @@
       "+test=buffers",
       "+test=stripes",
       "+test=reset +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=order"
     ]
   },
   "spec": "doc/interface.rst",

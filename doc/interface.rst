@@ -170,13 +170,17 @@ STRIPE_END, and before the next stripe's first SHOT or SEGMENT_END. They apply
 from the next stripe on and persist until they are changed. A stripe uses the
 kernel and the 16 windows as they stand when its first packet is accepted.
 
-The decoder closes a segment when it accepts the next valid SHOT, SEGMENT_END
-or STRIPE_END, because only that packet tells whether the stripe ends with the
-segment. A segment whose SEGMENT_END is the last packet sent therefore stays
-open until another packet arrives. A stream normally ends with STRIPE_END.
-The records of a stripe are complete only once its STRIPE_END is accepted,
-because the flags of its last four columns wait for the columns that follow
-or for flush columns, and the reader sends flush columns only after a stripe.
+A segment's shots end when its SEGMENT_END is accepted: from then on its
+buffer set can be swapped and the next segment's target codes taken, without
+any further shot packet. The decoder closes the segment when it accepts the
+next valid SHOT, SEGMENT_END or STRIPE_END, because only that packet tells
+whether the stripe ends with the segment, and the reader holds the segment's
+column 255 until then. A segment whose SEGMENT_END is the last packet sent
+therefore stays open until another packet arrives. A stream normally ends with
+STRIPE_END. The records of a stripe are complete only once its STRIPE_END is
+accepted, because the flags of its last four columns wait for the columns that
+follow or for flush columns, and the reader sends flush columns only after a
+stripe.
 
 Rendering
 ~~~~~~~~~
@@ -344,7 +348,9 @@ Ordering rules
        saturated sum does not depend on the order.
    * - Shot stream and target code stream
      - Independent. Either may run ahead by up to one segment, and the other
-       waits at the buffer swap.
+       waits at the buffer swap. A set takes the next segment's codes as soon
+       as it is free, also while the shot stream has sent nothing after the
+       SEGMENT_END of the segment before.
    * - Buffer swap
      - A set becomes readable in the cycle of its last rasterizer write and its
        256th code write, whichever is later. The reader moves to it without a

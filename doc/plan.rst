@@ -34,7 +34,7 @@ convolved in the tiles, and its flags are reduced into the report stream.
    * - Shot decoder
      - ``dsv_shot_decoder``
      - top
-     - Checks and decodes packets, keeps the configuration, queues shots
+     - Checks and decodes packets, keeps the configuration, queues shots and segment ends, sends each segment's close to the reader
    * - Rasterizer
      - ``dsv_rasterizer``
      - top
@@ -50,7 +50,7 @@ convolved in the tiles, and its flags are reduced into the report stream.
    * - Reader
      - ``dsv_reader``
      - top
-     - Reads one 24-pixel column and its codes per cycle into the read-data register
+     - Reads one 24-pixel column and its codes per cycle into the read-data register, holds a segment's last column until the segment is closed
    * - Distribution
      - ``dsv_distribution``
      - top
@@ -93,6 +93,18 @@ each shot column, which sets the limit on shot columns per segment that
 *Asity-DSV interface* gives in section Rendering. Readiness of a set is decided
 in the cycle of its last write, so the swap (section Ordering rules of the
 interface) loses no cycle at the boundary.
+
+The decoder queues a segment's END entry when it accepts the SEGMENT_END, so
+the segment's set can be swapped, and the target writer can fill the other set
+with the next segment's codes, before any further shot packet. Whether the
+stripe ends with the segment is known only from the next valid packet, the
+segment's close. The decoder sends each close, registered, to a four-entry
+queue in the reader and holds the shot stream while four closes are
+outstanding. The reader issues a segment's column 255 only once its close is
+there, and then sends flush columns or waits for the next set; the close also
+sets the stripe-end bit of the segment's descriptor for the flag reduction.
+The hold comes only while four closed segments wait for the reader, which
+reads one segment in 256 cycles, so it costs no throughput.
 
 Configuration packets arrive between stripes and never enter the shot queue.
 The queue holds 16 decoded packets, so a full reload (SEGMENT_END, STRIPE_END,

@@ -3,7 +3,8 @@ module dsv_reader
   import dsv_pkg::*;
 #(
   parameter int DESCRIPTOR_BITS = 28,
-  parameter int FLUSH_COLUMNS = 4
+  parameter int FLUSH_COLUMNS = 4,
+  parameter int CLOSE_DEPTH = 4
 ) (
   input  logic clk,
   input  logic rst,
@@ -15,6 +16,11 @@ module dsv_reader
   input  logic [1:0] configured,
   output logic reader_active,
   output logic reader_issue_last,
+
+  // closes of ended segments from the decoder, one a segment in order
+  input  logic close_push,
+  input  logic close_last,
+  output logic close_pop,
 
   // buffer reads
   output logic read_ce,
@@ -48,6 +54,7 @@ module dsv_reader
   localparam int HALO_HALF_BITS = HALO_ROWS * PIXEL_BITS;
   localparam int CREDIT_BITS = $clog2(REPORT_DEPTH) + 1;
   localparam int STRIPE_LSB = DESCRIPTOR_BITS - 10;
+  localparam int CLOSE_INDEX_BITS = $clog2(CLOSE_DEPTH);
 
   // segment being read
   logic [COLUMN_BITS-1:0] column;
@@ -73,6 +80,14 @@ module dsv_reader
   logic [WINDOW_ROWS*PIXEL_BITS-1:0] window_a;
   logic [WINDOW_ROWS*PIXEL_BITS-1:0] window_b;
 
+  // close queue
+  logic close_bits [CLOSE_DEPTH];
+  logic [CLOSE_INDEX_BITS-1:0] close_write;
+  logic [CLOSE_INDEX_BITS-1:0] close_read;
+  logic [CLOSE_INDEX_BITS:0] close_count;
+  logic close_known;
+  logic stripe_ends;
+
   // descriptor queue
   logic [DESCRIPTOR_BITS-1:0] descriptor_slot [2];
   logic [1:0] descriptor_count;
@@ -85,7 +100,12 @@ module dsv_reader
   assign stripe_copy = descriptor[STRIPE_LSB];
   assign last_column = column == 8'(COLUMNS - 1);
   assign credit_ok = last_column ? committed <= CREDIT_BITS'(REPORT_DEPTH - 2) : committed <= CREDIT_BITS'(REPORT_DEPTH - 1);
-  assign issue_real = reader_active && configured[stripe_copy] && credit_ok;
+
+  // Hold a segment's last column until the decoder has closed the segment,
+  // since only the close tells whether a flush or the next segment follows
+  assign close_known = close_count != '0;
+  assign stripe_ends = close_bits[close_read];
+  assign issue_real = reader_active && configured[stripe_copy] && credit_ok && (!last_column || close_known);
   assign issue_flush = !issue_real && flush_count != 3'd0;
   assign reader_issue_last = issue_real && last_column;
 
@@ -115,7 +135,7 @@ module dsv_reader
       if (issue_real) begin
         column <= column + 8'd1;
         flush_count <= '0;
-        if (last_column && descriptor[0]) begin
+        if (last_column && stripe_ends) begin
           flush_count <= 3'(FLUSH_COLUMNS);
         end
       end else if (issue_flush) begin
@@ -133,6 +153,27 @@ module dsv_reader
     end
     if (reader_issue_last) begin
       flush_copy <= stripe_copy;
+    end
+  end
+
+  // Keep the closes in order; the decoder's credit bounds them to CLOSE_DEPTH
+  always_ff @(posedge clk) begin
+    if (close_push) begin
+      close_bits[close_write] <= close_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      close_write <= '0;
+      close_read <= '0;
+      close_count <= '0;
+      close_pop <= 1'b0;
+    end else begin
+      close_write <= close_write + CLOSE_INDEX_BITS'(close_push);
+      close_read <= close_read + CLOSE_INDEX_BITS'(reader_issue_last);
+      close_count <= close_count + (CLOSE_INDEX_BITS+1)'(close_push) - (CLOSE_INDEX_BITS+1)'(reader_issue_last);
+      close_pop <= reader_issue_last;
     end
   end
 
@@ -187,7 +228,10 @@ module dsv_reader
     end
   end
 
-  // Pass each segment's descriptor to the flag reduction
+  // Pass each segment's descriptor to the flag reduction, with its stripe-end
+  // bit set from the close when its last column issues. That segment's entry
+  // is the one written before the last write, since the next swap comes with
+  // this last column at the earliest.
   assign descriptor_write = swap;
   assign descriptor_read = descriptor_pop;
   assign descriptor_valid = descriptor_count != 2'd0;
@@ -213,6 +257,9 @@ module dsv_reader
   always_ff @(posedge clk) begin
     if (descriptor_write) begin
       descriptor_slot[descriptor_write_slot] <= swap_descriptor;
+    end
+    if (reader_issue_last) begin
+      descriptor_slot[!descriptor_write_slot][0] <= stripe_ends;
     end
   end
 

@@ -4,7 +4,8 @@ module dsv_shot_decoder
 #(
   parameter int QUEUE_DEPTH = 16,
   parameter int ENTRY_BITS = 44,
-  parameter int DESCRIPTOR_BITS = 28
+  parameter int DESCRIPTOR_BITS = 28,
+  parameter int CLOSE_DEPTH = 4
 ) (
   input  logic clk,
   input  logic rst,
@@ -25,10 +26,16 @@ module dsv_shot_decoder
   output logic [CFG_ADDR_BITS-1:0] cfg_addr,
   output logic [CFG_DATA_BITS-1:0] cfg_data,
   output logic [1:0] configured,
-  input  logic stripe_done
+  input  logic stripe_done,
+
+  // closes of ended segments to the reader, one a segment in order, with credit
+  output logic close_push,
+  output logic close_last,
+  input  logic close_pop
 );
 
   localparam int QUEUE_INDEX_BITS = $clog2(QUEUE_DEPTH);
+  localparam int CLOSE_COUNT_BITS = $clog2(CLOSE_DEPTH) + 1;
 
   typedef enum logic [1:0] {
     BETWEEN,
@@ -77,8 +84,11 @@ module dsv_shot_decoder
   logic [9:0] stripe;
   logic [7:0] segment;
   logic [8:0] drops;
-  logic [8:0] segment_drops;
   logic [DESCRIPTOR_BITS-1:0] descriptor;
+
+  // closes sent to the reader and not yet returned
+  logic [CLOSE_COUNT_BITS-1:0] close_credit;
+  logic close_full;
 
   // persistent configuration
   logic [KERNEL_BITS-1:0] kernel;
@@ -151,17 +161,22 @@ module dsv_shot_decoder
 
   // Hold the next stripe while a broadcast is pending
   assign wait_config = frame == BETWEEN && pending && (is_shot || is_segment_end || is_kernel || is_window);
-  assign needs_push = close || shot_ok;
-  assign stall = wait_config || (needs_push && queue_full);
+  // A segment's END entry goes in with its SEGMENT_END, so its buffer set can
+  // be swapped before the next packet; the packet after it closes the segment
+  // and says whether the stripe ends there, which goes to the reader alone.
+  assign needs_push = !close && (shot_ok || is_segment_end);
+  assign close_full = close_credit == CLOSE_COUNT_BITS'(CLOSE_DEPTH);
+  assign stall = wait_config || (needs_push && queue_full) || (close && close_full);
   assign act = packet_valid && !stall;
 
-  // Close with an END entry first, then take the packet
+  // Close first, then take the packet
   assign take = act && !(close && !is_stripe_end);
 
-  // Build queue entries
-  assign descriptor = {stripe, segment, segment_drops, is_stripe_end};
+  // Build queue entries; the stripe-end bit of the descriptor is left 0 here
+  // and set by the reader from the close
+  assign descriptor = {stripe, segment, drops, 1'b0};
   assign push = act && needs_push;
-  assign push_entry = close ? {1'b1, 15'd0, descriptor} : {1'b0, packet[58:24], packet[7:0]};
+  assign push_entry = is_segment_end ? {1'b1, 15'd0, descriptor} : {1'b0, packet[58:24], packet[7:0]};
 
   // Track framing and drops
   always_ff @(posedge clk) begin
@@ -170,7 +185,6 @@ module dsv_shot_decoder
       stripe <= 10'd0;
       segment <= 8'd0;
       drops <= 9'd0;
-      segment_drops <= 9'd0;
     end else if (act) begin
       if (close) begin
         segment <= segment + 8'd1;
@@ -183,7 +197,6 @@ module dsv_shot_decoder
       end else if (shot_ok) begin
         frame <= OPEN;
       end else if (is_segment_end) begin
-        segment_drops <= drops;
         drops <= 9'd0;
         frame <= ENDING;
       end else if (!kernel_ok && !window_ok && drops != 9'(DROP_LIMIT)) begin
@@ -263,6 +276,21 @@ module dsv_shot_decoder
       end else begin
         cfg_data <= {8'd0, high[broadcast_index[3:0]], low[broadcast_index[3:0]]};
       end
+    end
+  end
+
+  // Send each close to the reader, registered, while it has room for it.
+  // The credit counts a close from its push until the reader's registered
+  // pop comes back, so it is never below the reader's fill.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      close_push <= 1'b0;
+      close_last <= 1'b0;
+      close_credit <= '0;
+    end else begin
+      close_push <= act && close;
+      close_last <= is_stripe_end;
+      close_credit <= close_credit + CLOSE_COUNT_BITS'(act && close) - CLOSE_COUNT_BITS'(close_pop);
     end
   end
 

@@ -45,6 +45,9 @@ module dsv_top
   logic [CFG_DATA_BITS-1:0] cfg_data;
   logic [1:0] configured;
   logic stripe_done;
+  logic close_push;
+  logic close_last;
+  logic close_pop;
 
   // buffer control
   logic write_set;
@@ -148,7 +151,10 @@ module dsv_top
     .cfg_addr(cfg_addr),
     .cfg_data(cfg_data),
     .configured(configured),
-    .stripe_done(stripe_done)
+    .stripe_done(stripe_done),
+    .close_push(close_push),
+    .close_last(close_last),
+    .close_pop(close_pop)
   );
 
   // Render shots
@@ -279,6 +285,9 @@ module dsv_top
     .configured(configured),
     .reader_active(reader_active),
     .reader_issue_last(reader_issue_last),
+    .close_push(close_push),
+    .close_last(close_last),
+    .close_pop(close_pop),
     .read_ce(read_ce),
     .read_addr(read_addr),
     .reader_set(reader_set),

@@ -83,6 +83,7 @@ module dsv_tb;
   int shot_count;
   int target_count;
   int record_count;
+  int shot_segment [SHOT_CAPACITY];
 
   // run settings
   string test_name;
@@ -95,6 +96,7 @@ module dsv_tb;
   longint unsigned defl_state;
   int first_reset_length;
   int random_cycles;
+  logic codes_first;
 
   // traffic profile, chances out of 256
   int shot_gap_chance;
@@ -265,6 +267,7 @@ module dsv_tb;
 
   task automatic load_case();
     string folder;
+    int segments;
     folder = {"tests/cases/", case_name, "/"};
     require_file({folder, "counts.hex"});
     require_file({folder, "shot.hex"});
@@ -315,7 +318,20 @@ module dsv_tb;
     end
     $display("dsv_tb: case %s loaded: %0d shot beats, %0d target beats, %0d records",
              case_name, shot_count, target_count, record_count);
+
+    // number every shot beat with its segment, counted in SEGMENT_ENDs before it
+    segments = 0;
+    for (int i = 0; i < shot_count; i++) begin
+      shot_segment[i] = segments;
+      if (shot_words[i][63:60] == 4'h2) segments = segments + 1;
+    end
   endtask
+
+  // Hold each shot beat of the order run until the codes of its segment are sent
+  function automatic logic shot_may_go(int index);
+    if (!codes_first || target_index >= target_count) return 1'b1;
+    return target_index >= (shot_segment[index] + 1) * 256;
+  endfunction
 
   // traffic profiles
   task automatic choose_profile();
@@ -341,6 +357,7 @@ module dsv_tb;
     case_name = test_name;
     first_reset_length = between(RESET_MINIMUM + 1, RESET_MINIMUM + 8);
     random_cycles = 0;
+    codes_first = 1'b0;
 
     if (test_name == "workload") begin
       shot_gap_chance = 0;
@@ -382,6 +399,9 @@ module dsv_tb;
       long_stall_chance = 0;
       first_reset_length = RESET_MINIMUM;
       random_cycles = 24;
+    end else if (test_name == "order") begin
+      case_name = "stalls";
+      codes_first = 1'b1;
     end else if (test_name != "config" && test_name != "malformed" && test_name != "edges"
                  && test_name != "buffers" && test_name != "random") begin
       $display("BENCH FAIL: unknown test '%s'", test_name);
@@ -462,7 +482,7 @@ module dsv_tb;
     target_gap = 0;
     shot_fired = 1'b0;
     target_fired = 1'b0;
-    shot_valid = 1'b1;
+    shot_valid = shot_may_go(0);
     shot_data = shot_words[0];
     target_valid = target_count > 0;
     target_data = target_words[0];
@@ -598,7 +618,7 @@ module dsv_tb;
     if (!shot_valid) begin
       if (shot_gap > 0) begin
         shot_gap = shot_gap - 1;
-      end else if (shot_index < shot_count && !(shot_index > 0 && paused(TARGET_WAIT))) begin
+      end else if (shot_index < shot_count && !(shot_index > 0 && paused(TARGET_WAIT)) && shot_may_go(shot_index)) begin
         shot_valid = 1'b1;
         shot_data = shot_words[shot_index];
       end
