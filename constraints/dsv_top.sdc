@@ -104,9 +104,26 @@ if {$mode eq "flow"} {
   set_max_delay [expr {2 * $period}] -from [get_ports {scan_en test_mode}]
 }
 
-# Bound the asynchronous reset
-# rst_n is asynchronous to clk. It reaches the synchronizer within a period in
-# functional mode, and every register through the bypass in the scan modes.
-set_max_delay $period -from [get_ports rst_n] -ignore_clock_latency
-# The synchronizer absorbs any arrival time, so rst_n has no hold requirement.
-set_false_path -hold -from [get_ports rst_n]
+# Time the reset by mode
+# In func, rst_n is asynchronous to clk and reaches only the two-stage
+# synchronizer of dsv_reset_sync.
+if {$mode eq "func"} {
+  # Bound the wire to the synchronizer to one period.
+  set_max_delay $period -from [get_ports rst_n] -ignore_clock_latency
+  # The synchronizer absorbs any arrival time, so rst_n has no hold requirement.
+  set_false_path -hold -from [get_ports rst_n]
+}
+# In capture and shift, test_mode bypasses the synchronizer, so rst_n drives the
+# synchronous reset of every register, every clock-gate enable and the ready
+# and valid gates. The tester drives it in step with clk, with the other test
+# inputs' budget, and its hold is checked.
+if {$mode in {capture shift}} {
+  set_input_delay {*}$outside -max $test_budget [get_ports rst_n]
+  set_input_delay {*}$outside -min 0 [get_ports rst_n]
+}
+# The flow times the bypass at the functional clock with the whole period, so
+# that its tree is built for it, and repairs its hold.
+if {$mode eq "flow"} {
+  set_input_delay {*}$outside -max 0 [get_ports rst_n]
+  set_input_delay {*}$outside -min 0 [get_ports rst_n]
+}

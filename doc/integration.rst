@@ -376,9 +376,15 @@ section Top-level ports.
    * - ``rst_n``
      - in
      - north, M7
-     - all
-     - one period to its first register, no hold check
+     - ``func``
+     - one period to the synchronizer, no hold check
      - ``BUFx4_ASAP7_75t_L``
+   * -
+     -
+     -
+     - ``capture``, ``shift``
+     - 5.0 ns, hold checked
+     -
    * - ``clk``
      - in
      - north, M7
@@ -454,9 +460,12 @@ them again on a build.
 Reset
 -----
 
-``rst_n`` is asynchronous and active low. In ``func`` it passes a two-stage
-synchronizer, so you may assert and release it at any time, and its wire is
-bounded to one period with no hold requirement. Hold it low, with ``clk``
+``rst_n`` is active low. In ``func`` it is asynchronous and passes a
+two-stage synchronizer, so you may assert and release it at any time, and its
+wire is bounded to one period with no hold requirement. In ``capture`` and
+``shift`` the synchronizer is bypassed (see `Scan`_), and ``rst_n`` is a
+synchronous input with the test inputs' budget, half the scan period on either
+side of the clock, and its hold is checked. Hold it low, with ``clk``
 running, for at least 4 rising edges of ``clk``, the minimum that
 *Asity-DSV interface* gives in section Clock, reset and handshakes. That
 section also gives what the ports show during and after reset, and the state
@@ -515,7 +524,8 @@ order:
 
 #. Set ``test_mode`` to 1 and keep it there for the whole test. It
    bypasses the reset synchronizer, so ``rst_n`` acts on every register
-   directly and must be driven in step with ``clk``.
+   directly and must be driven in step with ``clk``, within the budget that
+   `Ports`_ gives for ``capture`` and ``shift``.
 #. Set ``scan_en`` to 1 and shift for as many cycles as the longest chain
    has flops. ``scan_en`` is also the test enable of every clock gate, so
    every gate is open while you shift.

@@ -458,7 +458,7 @@ same cycles, so all tiles raise ``flag_valid`` together.
 RTL freeze
 ----------
 
-The RTL in ``rtl/`` is frozen at commit 4bc24f6. From here on an RTL change
+The RTL in ``rtl/`` is frozen at commit 5905c1a. From here on an RTL change
 needs a failing test, a report or a review finding as its reason, and it
 reopens every run that rests on the netlist. A surviving mutant is answered by
 a better test, not by a change to the design.

@@ -172,7 +172,7 @@ summary=$work/summary.txt
     done
   done
   echo
-  echo "Timing misses (reported, not judged here)"
+  echo "Timing misses (setup at SS, hold at SS and FF; each fails the check)"
   misses=0
   for session in "${sessions[@]}"; do
     for role in setup hold; do

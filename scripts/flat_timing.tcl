@@ -582,6 +582,25 @@ lappend lines "" "Skew between launch and capture clock pins in ps, worst path t
 if {$other_ends} {
   lappend lines "  $other_ends path ends without a clocked launch register are left out"
 }
+# Fail on negative slack: setup at SS, hold at SS and FF, over the whole
+# design and on the tile ports and the through bus by name
+dict for {name values} $totals {
+  lassign $values wns tns count
+  if {$wns < 0} {
+    fail [format "%s WNS %s ps, TNS %s ps, %d violating endpoints" $name [ps $wns] [ps $tns] $count]
+  }
+}
+foreach key [lsort [dict keys $results]] {
+  if {![regexp {^(port|bus)_.*_(setup|hold)$} $key]} {
+    continue
+  }
+  set slack [dict get $results $key]
+  if {![string is double -strict $slack]} {
+    fail "no slack for $key"
+  } elseif {$slack < 0} {
+    fail "$key worst slack $slack ps"
+  }
+}
 set seconds [expr {[clock seconds] - $start_time}]
 set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
 lappend lines "" "Run time $seconds s" "$verdict flat timing $mode $corner"

@@ -54,6 +54,13 @@ name = "test_mode"
 modes = ["capture", "shift"]
 input_ns = [0.0, 5.0]
 
+# The reset in the scan modes, where test_mode bypasses the synchronizer and
+# the tester drives rst_n in step with clk
+[[timing.port]]
+name = "rst_n"
+modes = ["capture", "shift"]
+input_ns = [0.0, 5.0]
+
 # Functional ports in the scan modes keep their functional budgets
 [[timing.port]]
 name = "shot_*"
@@ -101,12 +108,6 @@ gds = "$tile_views/dsv_tile.gds"
 lib = { slow = "$tile_views/dsv_tile_ss.lib", typical = "$tile_views/dsv_tile_tt.lib", fast = "$tile_views/dsv_tile_ff.lib" }
 
 # Reset
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["capture", "shift"]
-reason = "test_mode bypasses the reset synchronizer, and the tester drives rst_n in step with clk"
-
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n"]

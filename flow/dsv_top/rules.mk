@@ -172,7 +172,8 @@ $(TOP)/summary.txt: $(TOP)/synth.v $(TOP)/floorplan.odb $(TOP)/pdn.odb $(TOP)/pl
 top-signoff: top
 	$(SIGNOFF) run signoff/dsv_top.toml -j $(THREADS) --out build/signoff/dsv_top | tee $(TOP)/signoff.log
 
-# Flat timing of the top with its tiles, every mode at SS and FF
+# Flat timing of the top with its tiles, every mode at SS and FF; fails on
+# negative setup slack at SS, negative hold slack at SS or FF, and skew over 100 ps
 check-flat-timing: $(TOP)/views/dsv_top.v $(TOP)/views/dsv_top_ss.spef $(TOP)/views/dsv_top_ff.spef \
   $(TILE)/views/dsv_tile.v $(TILE)/views/dsv_tile_ss.spef $(TILE)/views/dsv_tile_ff.spef
 	FLAT_JOBS=6 scripts/flat_timing.sh

@@ -157,7 +157,7 @@ with another value, a check target included, rebuilds every stage below it.
 | `make report-cell-growth` | the final databases' cells sorted by the step that added them (a report with no verdict) |
 | `make check-fourstate` | four-state reset simulation in Icarus |
 | `make check-scan`, `make check-scan-selftest` | scan shift through all 16 chains in Verilator, and the same with one link cut |
-| `make check-flat-timing` | flat timing of both levels in every mode at SS and FF, skew against 100 ps |
+| `make check-flat-timing` | flat timing of both levels in every mode at SS and FF: fails on negative setup slack at SS, negative hold slack at SS or FF (the tile ports and the through bus included) and skew over 100 ps |
 | `make signoff` | both levels from RTL to GDS, both sign-off runs and every check above except the growth report |
 | `make handoff` | the hand-off folder described below |
 | `make cases` | regenerates `tests/cases/` from the model |
