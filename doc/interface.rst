@@ -18,7 +18,9 @@ Every port is synchronous to the rising edge of ``clk``. A stream beat is
 transferred at a rising edge where both ``valid`` and ``ready`` are 1. The
 sender holds ``valid`` and the data until the beat is transferred. The block
 may change ``ready`` in any cycle, and a sender must not wait for ``ready``
-before it raises ``valid``.
+before it raises ``valid``. This holds for each stream alone. The sender of
+one stream may wait for the other stream within the lead given under
+`Ordering rules`_.
 
 ``rst_n`` is asynchronous and active low. A two-stage synchronizer turns it into
 the internal reset, so the block is in reset from the second rising edge of
@@ -43,9 +45,13 @@ After reset:
 * The stripe counter is 0, and the decoder is between stripes, so
   configuration packets are accepted.
 
-``shot_ready`` and ``target_ready`` rise in the first or second cycle after the
-internal reset deasserts, and a beat offered in the first cycle after reset is
-transferred as soon as ``ready`` is 1.
+``shot_ready`` and ``target_ready`` rise when the internal reset deasserts or at
+the next rising edge of ``clk``, and a beat offered in the first cycle after
+reset is transferred as soon as ``ready`` is 1.
+
+Once every stripe sent has ended with STRIPE_END, no beat of a later segment
+has been sent on either stream and every record has been taken,
+``shot_ready`` and ``target_ready`` are 1 and ``report_valid`` is 0.
 
 ``defl_in`` to ``defl_out`` does not depend on reset (see `Through bus`_).
 
@@ -176,11 +182,17 @@ any further shot packet. The decoder closes the segment when it accepts the
 next valid SHOT, SEGMENT_END or STRIPE_END, because only that packet tells
 whether the stripe ends with the segment, and the reader holds the segment's
 column 255 until then. A segment whose SEGMENT_END is the last packet sent
-therefore stays open until another packet arrives. A stream normally ends with
-STRIPE_END. The records of a stripe are complete only once its STRIPE_END is
-accepted, because the flags of its last four columns wait for the columns that
-follow or for flush columns, and the reader sends flush columns only after a
-stripe.
+therefore stays open until another packet arrives: once its 256 codes are
+taken, its column records up to column 250 can leave, and its other records
+wait for that packet. A stream normally ends with STRIPE_END.
+
+The flags of a segment's last four columns wait for the columns that follow or
+for flush columns, and the reader sends flush columns only after a stripe. The
+records of segment ``k`` of a stripe are therefore complete once segment
+``k+1``'s SEGMENT_END and its 256 codes are accepted, or, for the stripe's
+last segment, once the stripe's STRIPE_END and the segment's 256 codes are
+accepted. The records of a stripe are complete only once its STRIPE_END is
+accepted.
 
 Rendering
 ~~~~~~~~~
@@ -322,6 +334,10 @@ that a location was left out, which happens only when all 256 columns carry
 flags. The records of a segment come in column order, then its segment record.
 Segments are reported in stream order.
 
+No latency is promised for a record beyond what the sections above give:
+the throughput of one segment every 256 cycles (see `Rendering`_) and when
+a segment's records are complete (see `Stream structure`_).
+
 Records wait in a FIFO of 32 entries. When ``report_ready`` stays low the FIFO
 fills, the reader stops, the buffers fill, and ``shot_ready`` and
 ``target_ready`` fall. No record is lost, and the block continues exactly where
@@ -348,7 +364,9 @@ Ordering rules
        saturated sum does not depend on the order.
    * - Shot stream and target code stream
      - Independent. Either may run ahead by up to one segment, and the other
-       waits at the buffer swap. A set takes the next segment's codes as soon
+       waits at the buffer swap. A segment of the shot stream counts as sent
+       once its SEGMENT_END is accepted, and one of the target stream once
+       its 256th code is accepted. A set takes the next segment's codes as soon
        as it is free, also while the shot stream has sent nothing after the
        SEGMENT_END of the segment before.
    * - Buffer swap
