@@ -5,7 +5,8 @@ The plan was reviewed against the requirements from three sides, which were
 ordinary operation, limits with errors and mode changes, and the budgets. A
 second round worked the configuration copies and the shot queue through
 concrete stripe sequences. Rows R1 to R14 come from the first round and S1 to
-S4 from the second.
+S4 from the second. Row F1 is a fault found after the RTL freeze, by a run
+that the specification's bench added.
 
 A bench run is named by its ``+test`` argument of the top-level testbench.
 The gate-level check of ``signoff`` runs every bench run again on the
@@ -153,3 +154,16 @@ named by its record in ``runs/``.
      - Configuration is stored in the decoder at once. Only the write to the
        tiles waits, and shots pass.
      - runs ``workload``, ``config``
+   * - F1
+     - A sender sends each segment's 256 codes before its shots. Once segment
+       ``k``'s codes are in, the target stream waits for the buffer swap, which
+       waited for the segment's END entry, and the decoder queued that entry
+       only with the packet after the SEGMENT_END, since the entry carried the
+       stripe-end bit. That packet is never sent, so ``target_ready`` stays 0.
+     - serious
+     - The END entry goes into the queue with the SEGMENT_END. The packet
+       after it closes the segment and sends the stripe-end bit to the reader,
+       which holds the segment's column 255 until then (*Asity-DSV
+       implementation plan*, section Throughput).
+     - run ``order`` (case ``stalls``, each shot beat held until its
+       segment's codes are sent)
