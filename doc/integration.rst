@@ -271,9 +271,10 @@ The mean depends on what is timed. At the top the tiles are timing models, so
 their registers are not in the mean. Flat, the tiles' registers join it, and
 the reference moves 6.2 ps earlier at FF and 14.3 ps earlier at SS (run
 top-closure-5). The hold stage swaps cells on the input ports' hold paths to
-RVT to leave margin for that shift (18 cells in run release-5, 28 in
-release 1.0). It also swaps the cells on paths into the tiles' inputs with
-under 50 ps of setup slack to SLVT (4 cells in run release-5), because the
+RVT to leave margin for that shift (16 cells in run top-closure-9, 18 in
+release 1.1). It also swaps the cells on paths into the tiles' inputs with
+under 50 ps of setup slack to SLVT (none in run top-closure-9, 4 in
+release 1.1), because the
 tile's views read such paths up to 46.9 ps optimistic at SS against flat
 timing (run view-timing-1; release 1.0 kept 35 ps).
 
@@ -497,8 +498,8 @@ a QN output, so each flop inverts what it passes on. Chain ``2t+j`` runs
 from ``scan_in[2t+j]`` through a share of the top's flops and a lockup
 latch into chain ``j`` of tile ``t``, and leaves at ``scan_out[2t+j]``. The
 latch of chain ``n`` is ``scan_lockup_n``, a ``DLLx1_ASAP7_75t_L`` on the
-tile's clock. The block holds 29,107 scan flops, 6,435 in the top and 2,834
-in each tile (run top-closure-6).
+tile's clock. The block holds 29,114 scan flops, 6,442 in the top and 2,834
+in each tile (run top-closure-9).
 
 .. list-table::
    :header-rows: 1
@@ -508,12 +509,12 @@ in each tile (run top-closure-6).
      - Tile's flops
      - Length
      - At ``scan_out``
-   * - 0 to 6, 8 to 10, 12 to 14
+   * - 0, 2, 4, 8, 10, 12
      - 402
      - 1,417
      - 1,819
      - inverted
-   * - 7, 11, 15
+   * - 1, 3, 5 to 7, 9, 11, 13 to 15
      - 403
      - 1,417
      - 1,820

@@ -319,6 +319,17 @@ estimates.
      - pass
      - tile 29,373, top 48,266
      - 109,064 die
+   * - :doc:`top-closure-9`
+     - 17e728e
+     - both, clean clone
+     - the target-stream mend, rst_n timed in the scan modes, flat timing judged: make signoff and a sign-off with --record
+     - +2.7 (estimate)
+     - 0
+     - +3.8 (FF)
+     - 0
+     - pass
+     - tile 29,373, top 48,471
+     - 109,064 die
    * - :doc:`flat-timing-1`
      - a231afd
      - both

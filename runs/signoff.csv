@@ -13,16 +13,16 @@ dsv_tile,synth_cells,27698
 dsv_tile,timed_endpoints,17037
 dsv_tile,wire_length_um,100457
 dsv_top,bench_segment_cycles,256
-dsv_top,cell_area_um2,6533.97
+dsv_top,cell_area_um2,6529.35
 dsv_top,core_area_um2,109064
 dsv_top,die_area_um2,109064
-dsv_top,excepted_endpoints,5016
+dsv_top,excepted_endpoints,4
 dsv_top,exceptions,8
-dsv_top,hold_slack_ns,0.00765
-dsv_top,max_delays_ns,10.941
+dsv_top,hold_slack_ns,0.003831
+dsv_top,max_delays_ns,0.941
 dsv_top,period_ns,0.941
-dsv_top,power_mw,111.657
-dsv_top,setup_slack_ns,0.004518
-dsv_top,synth_cells,40450
-dsv_top,timed_endpoints,47851
-dsv_top,wire_length_um,675932
+dsv_top,power_mw,111.899
+dsv_top,setup_slack_ns,0.00271
+dsv_top,synth_cells,40348
+dsv_top,timed_endpoints,47893
+dsv_top,wire_length_um,683369

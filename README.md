@@ -10,45 +10,50 @@ eight copies of a hardened convolution tile, `dsv_tile`.
 
 ![Routed top level: eight tiles in two rows around the SRAM band](doc/images/dsv_top_routed.png)
 
-The routed top (run release-5, M2 to M7 drawn) has four tiles in each row,
+The routed top of release 1.1 (run release-5, M2 to M7 drawn; run top-closure-9 keeps its floorplan) has four tiles in each row,
 the north row mirrored so that every tile's pins face the band. The band holds
 the two SRAM sets on either side of the top's own logic.
 
-This is release 1.1, commit c2ad3b1 (tag `v1.1`). Its figures come from run
-release-5, a build of that commit from a clean clone and an empty build
-folder (`make signoff`, then `make handoff`), and release 1.0's, commit
-d100c93 (tag `v1.0`), from run release-4, built the same way, unless the
-table names an earlier run.
+The main branch holds release 1.1 with three repairs: the target stream no
+longer waits behind an open segment (an RTL change), `rst_n` is timed as a
+synchronous input in `capture` and `shift`, and `make check-flat-timing`
+fails on negative slack. Its figures come from run top-closure-9, a build of
+commit 17e728e from a clean clone (`make signoff`, then the top's sign-off
+again with `--record`), and release 1.1's, commit c2ad3b1 (tag `v1.1`), from
+run release-5 (`make signoff` and `make handoff` from a clean clone), unless
+the table names an earlier run.
+Release 1.0, commit d100c93 (tag `v1.0`), was built in run release-4.
 
 ## Targets and measured results
 
 Figures at the top rest on the tile's abstract and Liberty views and on the
 SRAMs' typical views, so they are estimates. Run records are in `runs/`.
 
-| Target | Specification | Release 1.0 (release-4, d100c93) | Release 1.1 (release-5, c2ad3b1) |
+| Target | Specification | Release 1.1 (release-5, c2ad3b1) | Main (top-closure-9, 17e728e) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (27 checks passed), top SIGNOFF OPEN (29 passed, mutants open) | the same |
-| Setup at SS, 941 ps | slack at least 0 with 28 ps uncertainty and 5% OCV | tile +15.8 ps, top +2.9 ps in sign-off and in flat timing | tile +13.2 ps, top +4.5 ps in sign-off and in flat timing |
-| Hold at SS and FF | slack at least 0 with 8 ps uncertainty | tile +9.3 ps at FF; top +5.4 ps at FF in sign-off and in flat timing, +15.2 ps at SS in flat timing | tile +12.1 ps at FF; top +7.6 ps at FF in sign-off, +2.2 ps at FF and +7.1 ps at SS in flat timing |
-| Port budgets | as in *Asity-DSV integration*, section Ports | met in every mode at both corners | the same |
-| Slew and capacitance | the Liberty's limits (320 ps slew) | no pin over at either level, the tiles' inputs included | the same |
-| Skew through the hierarchy | at most 100 ps between registers that share a path | 51.3 ps at SS, 36.3 ps at FF (flat timing) | 62.1 ps at SS, 36.5 ps at FF (flat timing) |
-| Throughput | one segment per 256 cycles | 256 cycles (`FIGURE segment_cycles` in the sustained workload; first in run function-1, d0f4788) | the same |
-| Tile cells | 27,000 placed | 27,896 placed (+3.3%, first in run release-3), 30,623 final | 27,896 placed, 29,373 final |
-| Top's own cells | 42,000 placed, corrected from the specification's 18,000 | 43,659 placed (+4.0%, first in run top-closure-4), 49,727 final | 43,907 placed (+4.5%), 48,266 final |
-| Whole design | 258,000 placed (8 x 27,000 + 42,000), corrected from the specification's 234,000 | 266,827 placed (+3.4%), 294,711 final | 267,075 placed (+3.5%), 283,250 final |
-| Power at the workload | no limit; release 1.1 lower than 1.0 at each level | tile 5.849 mW, top 112.306 mW | tile 5.830 mW, top 111.657 mW |
-| Hold buffers on scan inputs | no limit; release 1.1 at most 6,000 over the whole design | 12,047 | 821 |
-| SLVT share | at most 32% of cells | tile 11.7%, top 16.1%, whole design 12.5% | tile 12.2%, top 16.0%, whole design 12.9% |
-| Tile utilization | 58% on the final database | 58.3% | 57.0% |
-| Static IR drop | tile 1.0%, top 2.0% (3% per rail together) | tile 0.16% VDD and 0.17% VSS, top 0.94% on the worst rail, on the SRAMs' estimated power | tile 0.16% VDD and 0.19% VSS, top 0.93% on the worst rail, on the SRAMs' estimated power |
-| Scan | full scan, 16 chains through the tiles | 16 chains, 29,107 scan flops, shift clean, and with chain 5 cut only chain 5 fails | the same |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (27 checks passed), top SIGNOFF OPEN (29 passed, mutants open) | tile SIGNOFF PASS (27 passed, the same tile), top SIGNOFF OPEN (28 passed, mutants open) |
+| Setup at SS, 941 ps | slack at least 0 with 28 ps uncertainty and 5% OCV | tile +13.2 ps, top +4.5 ps in sign-off and in flat timing | tile +13.2 ps, top +2.7 ps in sign-off and in flat timing |
+| Hold at SS and FF | slack at least 0 with 8 ps uncertainty | tile +12.1 ps at FF; top +7.6 ps at FF in sign-off, +2.2 ps at FF and +7.1 ps at SS in flat timing | tile +12.1 ps at FF; top +3.8 ps at FF in sign-off, +2.1 ps at FF and +11.3 ps at SS in flat timing, which now fails on any negative slack |
+| Port budgets | as in *Asity-DSV integration*, section Ports | met in every mode at both corners (`rst_n` untimed in `capture` and `shift`) | met in every mode at both corners, `rst_n` in `capture` and `shift` included |
+| Slew and capacitance | the Liberty's limits (320 ps slew) | no pin over at either level, the tiles' inputs included | no pin over at either level (the slew fix stage mended 8 pins on one net) |
+| Skew through the hierarchy | at most 100 ps between registers that share a path | 62.1 ps at SS, 36.5 ps at FF (flat timing) | 58.6 ps at SS, 37.4 ps at FF (flat timing) |
+| Throughput | one segment per 256 cycles | 256 cycles (`FIGURE segment_cycles` in the sustained workload; first in run function-1, d0f4788) | 256 cycles, the bench's run `order` included |
+| Ordering | a stream that runs ahead by up to one segment never hangs (*Asity-DSV interface*, section Ordering rules) | missed: a sender that sends each segment's codes before its shots hangs at segment 1 | bench run `order` passes |
+| Tile cells | 27,000 placed | 27,896 placed (+3.3%, first in run release-3), 29,373 final | the same tile |
+| Top's own cells | 42,000 placed, corrected from the specification's 18,000 | 43,907 placed (+4.5%), 48,266 final | 43,886 placed (+4.5%), 48,471 final (+15.4%, a listed miss of `make check-cells-final`) |
+| Whole design | 258,000 placed (8 x 27,000 + 42,000), corrected from the specification's 234,000 | 267,075 placed (+3.5%), 283,250 final | 267,054 placed (+3.5%), 283,455 final |
+| Power at the workload | no limit; release 1.1 lower than 1.0 at each level (5.849 and 112.306 mW) | tile 5.830 mW, top 111.657 mW | tile 5.830 mW, top 111.899 mW |
+| Hold buffers on scan inputs | no limit; release 1.1 at most 6,000 over the whole design (1.0: 12,047) | 821 | 822 |
+| SLVT share | at most 32% of cells | tile 12.2%, top 16.0%, whole design 12.9% | tile 12.2%, top 16.0%, whole design 12.9% |
+| Tile utilization | 58% on the final database | 57.0% | the same |
+| Static IR drop | tile 1.0%, top 2.0% (3% per rail together) | tile 0.16% VDD and 0.19% VSS, top 0.93% on the worst rail, on the SRAMs' estimated power | tile 0.16% VDD and 0.19% VSS, top 0.93% on the worst rail, on the SRAMs' estimated power |
+| Scan | full scan, 16 chains through the tiles | 16 chains, 29,107 scan flops, shift clean, and with chain 5 cut only chain 5 fails | 16 chains, 29,114 scan flops, shift clean, and with chain 5 cut only chain 5 fails |
 | Reset | no control output unknown after reset (Icarus) | passed | passed |
-| Mutants | 85% of 30 (26), 70% of 20 in control | tile 29 of 30 and 19 of 20, top 25 of 30 (open) and 20 of 20 | tile 29 of 30 and 19 of 20, top 24 of 30 (open) and 20 of 20 |
+| Mutants | 85% of 30 (26), 70% of 20 in control | tile 29 of 30 and 19 of 20, top 24 of 30 (open) and 20 of 20 | tile 29 of 30 and 19 of 20, top 25 of 30 (open) and 20 of 20 |
 | Coverage | 90% of lines and branches | passed at both levels | passed at both levels |
-| DRC and LVS | no class of error beyond a stock block's | passed at both levels, the top's deck on 228 of 1,140 windows | the same |
+| DRC and LVS | no class of error beyond a stock block's | passed at both levels, the top's deck on 228 of 1,140 windows | passed at both levels, the top's deck on 228 of 1,140 windows |
 | Outline | the frozen outline (goals of at most 7,262 and 109,064 um2) | die 375.408 x 290.520 um (109,063.5 um2), tile 85.104 x 85.320 um (7,261.1 um2), both goals passed | the same |
-| Hand-off | GDS, LEF, Liberty, netlist, SPEF and SDC of each level | 24 files, one SDC for each mode | 36 files, one SDC for each mode and corner, the same byte for byte from two builds |
+| Hand-off | GDS, LEF, Liberty, netlist, SPEF and SDC of each level | 36 files, one SDC for each mode and corner, the same byte for byte from two builds | not built for this layout |
 
 The cell budgets are placed counts, and the whole design counts eight tiles
 and the top's own cells. Where the final databases' cells come from
@@ -57,36 +62,40 @@ how many are added after placement, is set out in *Asity-DSV implementation
 plan*, section Cell counts. The power and hold-buffer rows are the targets of
 release 1.1. The power targets stand as goals in `signoff/dsv_tile.toml` and
 `signoff/dsv_top.toml` with the final cells, and both levels' goal checks
-passed in run release-5.
+passed in runs release-5 and top-closure-9.
 
 ## Status
 
 The tile passes a whole `signoff run` (SIGNOFF PASS). The top is **not signed
 off**. Its `signoff run` ends in SIGNOFF OPEN, with the mutant check alone
-open at 24 of 30 caught in run release-5 against the 26 that 85% needs (25
-in the recorded run of the same netlist, top-closure-8, and in release 1.0),
-since the machine's load decides whether one analysis ends in time. The
-design is therefore not signed off either. The survivors lie inside the tiles,
-on signals that no input sequence at `dsv_top`'s ports can show, and
+open at 25 of 30 caught in the recorded run of top-closure-9 against the
+26 that 85% needs (25 in the run of `make signoff`, 24 in release 1.1), since
+the machine's load decides whether one analysis ends in time. The design is
+therefore not signed off either. The survivors lie inside the tiles, on
+signals that no input sequence at `dsv_top`'s ports can show, and
 `signoff/pending` gives the reason for each.
 
-Also open: `make check-cells-final` passes each level but reports the whole
-design's 283,250 final cells as 21.0% over the specification's 234,000, which
-the script compares with (9.8% over the corrected 258,000), a miss that it
-lists and does not fail on. The placed counts are within the plan, as the
-table shows.
+Also open:
 
-Closed: setup, hold, port budgets, slew and capacitance at both levels and in
-flat timing across the hierarchy, equivalence and gate-level simulation of
+- `make check-cells-final` lists the top's 48,471 final cells as 15.4% over
+  the plan's 42,000, 171 over its band (a miss since run top-closure-9), and
+  the whole design's 283,455 as 21.1% over the specification's 234,000, which
+  the script compares with (9.9% over the corrected 258,000). It lists both
+  misses and does not fail on them. The placed counts are within the plan, as
+  the table shows.
+- The hand-off files were not built for the layout of run top-closure-9;
+  `make handoff` builds them from it. The manifest in run release-5 is of
+  release 1.1's layout.
+
+Closed: setup, hold, port budgets (`rst_n` in the scan modes included), slew
+and capacitance at both levels and in flat timing across the hierarchy,
+which fails on any negative slack; equivalence and gate-level simulation of
 both netlists, DRC, LVS, static IR drop, scan shift, the four-state reset
-check, throughput, the outline goals, tile utilization, coverage, the tile's
-mutants and the release 1.1 targets for power, final cells and scan-path
-hold buffers. ECOs on the routed top route only their changed nets (run
-eco-route-1), and `make handoff` builds and reads back every view of both
-levels. The RTL is frozen at commit 4bc24f6 (*Asity-DSV interface*, section
-RTL freeze). Run release-5 built release 1.1 from a clean clone in one piece
-and gave the same DEFs, GDS, views and hand-off files, its 18 SDCs included,
-as the build of run top-closure-8, and the SPEFs but for their date line.
+check, throughput, the ordering of the two input streams (bench run `order`),
+the outline goals, tile utilization, coverage, the tile's mutants and the
+release 1.1 targets for power, final cells and scan-path hold buffers. ECOs
+on the routed top route only their changed nets (run eco-route-1). The RTL is
+frozen at commit 5905c1a (*Asity-DSV interface*, section RTL freeze).
 
 ## Release 1.1 against 1.0
 
@@ -166,7 +175,8 @@ with another value, a check target included, rebuilds every stage below it.
 the top's build, then the top alone at `SIGNOFF_JOBS` jobs (12 unless set),
 and then runs the project's checks, with every step's time in
 `build/signoff/summary.txt`. From an empty build folder it took 3 h 13 min
-(run release-5; 4 h 0 min for release 1.0 in run release-4). Its largest
+with nothing else on the machine (run release-5; 4 h 0 min for release 1.0
+in run release-4). Its largest
 process held 30.3 GB (run release-5) and the top's sign-off up to 15 GB (run
 top-closure-4), so run it with nothing else large on the machine.
 
